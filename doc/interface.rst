@@ -148,7 +148,9 @@ report begins                new ``rx_centre``     with the header word
 abort discards a sweep       ``rx_centre``         at most 5 after the message
 ===========================  ====================  ==========================
 
-A start that discards a running sweep gives only the start's event.
+A start that discards a running sweep gives only the start's event. When
+events come closer together than their latencies, their pulses can merge, and
+``awv_idx`` ends at the value of the last one.
 Latencies count ``clk`` edges, from the edge that samples the message or the
 sample at the pins to the edge that sets ``awv_valid``. ``awv_idx`` holds its
 value between events.
@@ -162,7 +164,7 @@ sample index ``n``, with ``x`` its I or Q samples,
 ``Ga(n) = sum over m = 0..127 of Ga128(m) * x(n - 127 + m)``
 
 and ``Gb(n)`` alike with ``Gb128``. Ga128 and Gb128 are defined by the
-recursion of doc/spec.rst (section Correlator) and are the DMG PHY's
+recursion of the Lambent-BRP specification (section Correlator) and are the DMG PHY's
 sequences. For a window start ``W`` (register ``WINDOW``), tap ``i`` (0 to 15)
 of slot ``j`` is
 
@@ -275,7 +277,8 @@ the clocks. The result registers change together, in one ``pclk`` cycle,
 within 20 ``pclk`` cycles after a report begins. The others are at most 20
 ``pclk`` cycles old. ``TABLE_j`` holds slot ``j`` of the current or last sweep:
 the written bit is cleared for every slot when a sweep starts and set when the
-slot's metric is ranked. A discarded sweep leaves the slots that it ranked.
+slot's metric is ranked, and a slot whose written bit is clear reads 0. A
+discarded sweep leaves the slots that it ranked.
 
 Transfers
 ---------
@@ -325,14 +328,14 @@ reset, ``pready`` is low and no transfer completes.
 
 Minimum lengths, in functional mode:
 
-==========  ====================  ===========================================
-Reset       Minimum low time      What it must clear
-==========  ====================  ===========================================
-``rst_n``   5 ``pclk`` periods    core pipeline, and the commit handshake as
-            (50 ns)               seen from both clocks
-``presetn`` 5 ``pclk`` periods    APB side, and the commit handshake as seen
-            (50 ns)               from both clocks
-==========  ====================  ===========================================
+============  ====================  =========================================
+Reset         Minimum low time      What it must clear
+============  ====================  =========================================
+``rst_n``     5 ``pclk`` periods    core pipeline, and the commit handshake
+              (50 ns)               as seen from both clocks
+``presetn``   5 ``pclk`` periods    APB side, and the commit handshake as
+              (50 ns)               seen from both clocks
+============  ====================  =========================================
 
 A TRN message or samples at the pins are accepted from the third ``clk`` edge
 at which ``rst_n`` is sampled high, and an APB setup phase from the third
