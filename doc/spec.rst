@@ -1,15 +1,665 @@
 Lambent-BRP specification
 =========================
 
+``brp`` is the beam refinement protocol engine of the 60 GHz mesh node modem.
+It correlates the TRN subfields of each receive chain against Ga128 and
+Gb128, forms a 16-tap channel estimate per chain, ranks the measured TX/RX
+antenna weight vector (AWV) pairs by tap energy, steps the antenna schedule
+and streams the best pairs to the MAC. It is hardened as one flat block on
+ASAP7 with a 1.0 GHz core clock ``clk`` and a 100 MHz APB clock ``pclk``.
+``NCH`` is the number of receive chains, 2 in this build.
+
+This document describes how the block is built. What you see at its ports and
+registers is specified in Lambent-BRP interface, and this document refers to
+that specification instead of repeating it. The targets that sign-off holds
+the block to are the locked limits in ``signoff/brp.limits.toml``.
+
+Function
+--------
+
+Sweeps
+~~~~~~
+
+A session normally begins with a sector-level sweep (SLS), which steps the
+receive AWV through a list that starts at ``sls_base``. Receive refinement
+(RX-BRP) then measures the neighbours of the best receive AWV, and transmit
+refinement (TX-BRP) measures the neighbours of the best transmit AWV while
+the receive AWV stays at its best. Each sweep is one TRN field of 1 to 64
+subfields, and each subfield is one measurement slot for one
+(``tx_id``, ``rx_id``) pair. The message format, the sweep states and the
+pair of each slot are given in Lambent-BRP interface, sections TRN messages,
+Sweeps and AWV schedule.
+
+In each slot, each chain forms a 16-tap estimate, the metric unit reduces the
+taps of all chains to one energy and a peak tap, and the ranking inserts the
+slot into the sweep's best eight. When the last slot has been ranked, the
+sequencer moves the centre to the best pair and the feedback unit streams the
+report. The centres are kept from one sweep to the next, so each refinement
+round starts from the best AWV of the round before. The ranking is cleared at
+each start because the tap store holds the taps of the current sweep only.
+
+Measurement slot
+~~~~~~~~~~~~~~~~
+
+A subfield is 640 samples, which is 320 valid cycles at two samples a cycle.
+Local sample ``q`` of slot ``j`` is field sample ``offset + 640*j + q``.
+
+==============  ==========  ================================================
+Local samples   Segment     Use
+==============  ==========  ================================================
+0 to 127        Ga128       guard interval, in which the antennas settle on
+                            the new AWV
+128 to 255      -Gb128      not used by the taps
+256 to 383      Ga128       Ga correlation, delayed 128 samples in the pair
+                            combiner
+384 to 511      Gb128       Gb correlation, added to the delayed Ga
+512 to 639      Ga128       end of the window (at most local sample 589)
+                            and time for the pipeline to drain
+==============  ==========  ================================================
+
+Tap ``i`` is taken at local sample ``511 + W + i``. At ``W = 0``, tap 0 is the
+zero-delay path, and on a clean subfield with unit samples it is
+128 + 128 = 256, with the sidelobes of the complementary pair cancelling.
+
+The window and the pipeline behind it must both finish inside the subfield,
+so the last slot of a sweep completes without any later samples. The unit
+contract requires a slot's four tap words before its ``boundary``, which is
+set at the edge after the slot's last sample. From the pins to the tap store
+the pipeline is 15 cycles (ingest 2, correlator 8, pair combiner 3, tap
+writer 2). Count all of them as valid cycles for the worst case, because a
+gap in ``rx_valid`` stalls the gated part. The cycle that carries local sample
+``526 + W`` lies ``56 - floor(W/2)`` valid cycles before the slot's last cycle
+when the subfield starts on lane 0, and ``57 - ceil(W/2)`` when it starts on
+lane 1. Both are at least 15 for ``W`` up to 83. ``WINDOW`` has six bits, so
+``W`` is at most 63, which leaves 10 valid cycles of margin.
+
+AWV schedule
+~~~~~~~~~~~~
+
+The sequencer computes ``rx_id(j+1)`` while slot ``j`` is being received,
+with ``neighbour_offset`` and ``pair_rx_id`` of ``brp_pkg``, and holds it in a
+register. At the boundary of slot ``j`` only the load of that register into
+``awv_idx`` remains, so the 6-bit neighbour-offset add and the type select
+are off the path from the strobe to the north edge. This works because the
+next AWV never depends on the slot that has just ended. The centres change
+only when a sweep completes, so the pairs of a sweep are fixed when the
+sweep starts.
+
+Restarts and aborts
+~~~~~~~~~~~~~~~~~~~
+
+A start or an abort can arrive while measurements of the running sweep are
+still in the pipeline. The ingest stops counting the field at a start or an
+abort and raises no further ``boundary`` for it. It also advances a two-bit
+``sweep_tag``, which travels with the samples through the correlator and pair
+combiner and comes out as ``tap_tag`` on the tap bus. The metric drops the
+words of another tag and restarts its sum at word 0, and the ranking ignores a
+metric of another tag. A measurement of the discarded sweep therefore stays
+out of the new sweep's list and metric table.
+
+Note that the tag wraps after four changes. A measurement spends 15 valid
+cycles between the pins and the tap store and then at most 16 cycles in the
+metric and ranking, so a stale result could match the current tag again only
+if four starts or aborts arrive within that time.
+
+Pipeline
+--------
+
+Each module is in a file of its own. SRAMs, clock gates and synchronizers are
+instantiated only through their wrappers (``brp_ram_*``, ``brp_clock_gate``,
+``brp_sync``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 8 10 56
+
+   * - Unit
+     - Module
+     - Per
+     - Cycles
+     - Function
+   * - ingest
+     - ``brp_ingest``
+     - block
+     - 2
+     - Registers the inputs, splits the chains, decodes TRN messages, counts
+       field samples with their lane and raises ``boundary``.
+   * - correlator
+     - ``brp_golay``
+     - chain
+     - 8 valid
+     - Correlates I and Q against Ga128 and Gb128, two samples a cycle, with
+       one register after every add.
+   * - pair combiner
+     - ``brp_pair``
+     - chain
+     - 3 valid
+     - Delays Ga by 128 samples in the 64x64 regfile and adds Gb, giving
+       exact 16-bit I/Q taps.
+   * - tap writer
+     - ``brp_tapwr``
+     - chain
+     - 2
+     - Selects the 16-tap window and writes it as four 128-bit words.
+   * - metric
+     - ``brp_metric``
+     - block
+     - up to 6
+     - Rounds, squares and sums the taps of all chains, and finds the peak
+       tap.
+   * - ranking
+     - ``brp_rank``
+     - block
+     - up to 10
+     - Writes ``{metric, peak}`` to the 64x28 macro and keeps the best eight
+       slots sorted.
+   * - sequencer
+     - ``brp_seq``
+     - block
+     - 1 at the strobe
+     - Holds the sweep state and the centres, and drives ``awv_idx``.
+   * - feedback
+     - ``brp_fb``
+     - block
+     - 6 to the header
+     - Formats the report, reads the tap stores and drives the ``fb_*`` pins
+       through a two-entry skid buffer.
+   * - control
+     - ``brp_regs``, ``brp_cdc``
+     - block
+     -
+     - APB3 slave in ``pclk`` and the crossings to and from the core.
+
+The registers of the correlator and pair combiner and both regfiles are
+clocked from the slice's clock gate, which is enabled by the registered
+sample valid. A gap in ``rx_valid`` therefore never shifts a delay line, and
+the cycle counts marked "valid" are counted in valid cycles. The other units
+run on the free clock.
+
+AWV latency
+~~~~~~~~~~~
+
+Edges are counted from E0, the edge that samples a slot's last sample at the
+pins.
+
+======  ============================================================
+Edge    Event
+======  ============================================================
+E0      last sample of slot ``j`` sampled by the ingest input register
+E1      ``boundary`` set in the ingest
+E2, E3  two registers carry the strobe toward the north edge
+E4      ``awv_idx`` loads ``rx_id(j+1)`` and ``awv_valid`` is set
+======  ============================================================
+
+That is 4 edges against the requirement of 5, with one cycle to spare. The
+two registers split the path from the ingest at the west pins to the north
+edge into three hops, so no single cycle carries the strobe across the die.
+
+Feedback latency
+~~~~~~~~~~~~~~~~
+
+Counted from E0 of the field's last sample, the steps up to ``rank_update``
+are bounded by the unit contract.
+
+===============================================  ==================
+Step                                             At most, from E0
+===============================================  ==================
+last tap word written (before ``boundary``)      E0
+``metric_valid`` of the last slot                E0 + 6
+``rank_update`` of the last slot                 E0 + 16
+``report_start``                                 about E0 + 17
+``fb_valid`` with the header word                about E0 + 23
+===============================================  ==================
+
+The last row adds the 6 edges from ``report_start`` to the header word at the
+pins (see Unit interfaces, Feedback). The header therefore leaves about 23
+edges after the last sample, against the limit of 400, which leaves the MAC's
+turnaround budget almost untouched. When the last slot is ranked before its
+boundary, which is usual for a small ``W``, the report starts within a few
+cycles of the boundary.
+
+Throughput
+~~~~~~~~~~
+
+The datapath takes two samples in each valid cycle and does not stall the
+front end, so each chain produces one estimate every 320 valid cycles, which
+is the rate that the bench measures. The work per slot behind the tap bus is
+small by comparison: four tap-store writes, one metric of at most 6 cycles,
+one ranking step of at most 10 cycles and one write of the 64x28 macro.
+
+Correlator
+----------
+
+Each chain has a correlator for I and one for Q. Each is an efficient Golay
+correlator of seven stages that takes two samples a cycle. Stage ``k`` (1 to
+7) forms, from ``A_0 = B_0 = x``::
+
+    A_k(n) = A_{k-1}(n) + W_k * B_{k-1}(n - D_k)
+    B_k(n) = A_{k-1}(n) - W_k * B_{k-1}(n - D_k)
+
+with delays ``D = 1, 8, 2, 4, 16, 32, 64`` samples and weights
+``W = -1, -1, -1, -1, +1, -1, -1``. Only the B branch is delayed.
+
+This recursion defines the sequences. Let ``a_7`` and ``b_7`` be the
+responses of ``A_7`` and ``B_7`` to a unit impulse at ``n = 0``. Then, for
+``m = 0`` to 127,
+
+    ``Ga128(m) = a_7(127 - m)`` and ``Gb128(m) = b_7(127 - m)``.
+
+These are the DMG PHY's Ga128 and Gb128. Because the recursion is linear,
+``A_7(n)`` is the correlation ``Ga(n)`` of Lambent-BRP interface, section
+Channel estimate, and ``B_7(n)`` is ``Gb(n)``. Each peaks on the last sample
+of its sequence. Written as bits, with +1 as 1 and element 0 as the most
+significant bit, the sequences are:
+
+==========  ==========================================
+Sequence    Value
+==========  ==========================================
+Ga128       ``0xC059CF563FA6CF56C059CF56C05930A9``
+Gb128       ``0x3FA630A9C05930A9C059CF56C05930A9``
+==========  ==========================================
+
+The reference model checks its stage correlator against a direct correlation
+with these sequences.
+
+An even delay is ``D_k/2`` cycles on both lanes. The delay of 1 pairs lane 1
+with lane 0 of the same cycle, and lane 0 with lane 1 of the previous valid
+cycle.
+
+=====  =====  =====  ==============  ================  ====================
+Stage  D_k    W_k    Delay (cycles)  Output range      Delay flops per I or Q
+=====  =====  =====  ==============  ================  ====================
+1      1      -1     lane swap       -256 to 255       8
+2      8      -1     4               -511 to 511       72
+3      2      -1     1               -1020 to 1022     20
+4      4      -1     2               -2038 to 2042     44
+5      16     +1     8               -4080 to 4084     192
+6      32     -1     16              -8156 to 8164     416
+7      64     -1     32              -16320 to 16328   192, and the 32x46
+=====  =====  =====  ==============  ================  ====================
+
+The ranges are over both branches. Stage 7 holds the 64-sample delay of
+``B_6`` in the 32x46 regfile, except for the low bits (see Memories).
+
+Datapath widths
+---------------
+
+No stage needs a clamp. A stage-``k`` output is a sum of ``2^k`` input
+samples, ``P`` of them with weight +1 and ``M`` with weight -1. With samples
+from -128 to 127, its largest value is ``127*P + 128*M = 2^(7+k) - P`` and its
+smallest is ``-(2^(7+k) - M)``. The current sample always enters through the
+undelayed A path with weight +1, so ``P`` is at least 1 and the output fits
+``8+k`` signed bits. Ga has ``P = 64`` (-16320 to 16320) and Gb has ``P = 56``
+(-16312 to 16328), so both fit 15 bits.
+
+A tap adds ``Ga(p - 128)`` and ``Gb(p)``, which use disjoint samples, so their
+extremes add to -32632 and 32648, and a tap component fits 16 bits exactly.
+
+===============================  ===========================  ===============
+Value                            Range                        Bits
+===============================  ===========================  ===============
+stage ``k`` output               see Correlator               ``8+k`` signed
+Ga, Gb                           -16320 to 16328              15 signed
+tap component ``t``              -32632 to 32648              16 signed
+``t + 2^(s-1)``                  at most 32680                16 signed
+rounded ``r``                    -512 to 511                  10 signed
+``r^2``                          at most 2^18                 19 unsigned
+``r(I)^2 + r(Q)^2``              at most 2^19                 20 unsigned
+``e(i)``, summed over chains     at most ``NCH * 2^19``       21 at NCH=2
+sum over 16 taps                 at most ``16 * NCH * 2^19``  25 at NCH=2
+metric                           0 to 2^24 - 1                24 unsigned
+===============================  ===========================  ===============
+
+The rounding add cannot overflow 16 bits, because ``32648 + 32`` is below
+2^15. At the reset shift of 6 the rounded value lies between -510 and 510,
+so saturation to 10 bits acts only at smaller shifts. Sixteen taps over two
+chains reach exactly 2^24, one above the largest 24-bit value, so the sum is
+kept in 25 bits and saturated at 2^24 - 1. At a shift of 6 the sum stays at
+most 32 * 2 * 510^2 = 16,646,400, below the saturation value. At NCH=3 the
+sum needs 26 bits and can saturate at any shift.
+
+Memories
+--------
+
+=====================  ==============  =====  ===========  ================  ==========================================
+Macro                  Size (um)       Per    Unit         Words x bits      Contents
+=====================  ==============  =====  ===========  ================  ==========================================
+``fakeregfile_32x46``  6.08 x 16.8     chain  correlator   32 x 44 of 46     bits [13:3] of four ``B_6`` values
+``fakeregfile_64x64``  8.36 x 28       chain  pair         64 x 60 of 64     Ga of two samples, I and Q, 15 bits each
+``fakeram_256x128``    16.72 x 84      chain  tap store    256 x 128         64 slots x 16 taps x 32 bits, 4 words a slot
+``fakeram7_64x28``     14.63 x 6       block  ranking      64 x 28           ``{metric[23:0], peak[3:0]}`` per slot
+=====================  ==============  =====  ===========  ================  ==========================================
+
+At NCH=2 that is seven macros of 3,569 um^2 in all, and at NCH=3 ten macros
+of 5,310 um^2.
+
+Stage 7 carries four values of 14 bits a cycle (two lanes, I and Q), which is
+56 bits and more than the 46 of the macro. The macro therefore holds bits
+[13:3] of each value (44 bits, with 2 spare), and a 32-stage flop delay line,
+enabled like the macro, holds bits [2:0] (12 bits). The macro registers its
+address at one edge and its data is registered at the macro's pins at the
+next, so a read in valid cycle ``t`` is available in cycle ``t + 2``. To match
+the 32-stage flop line, the word written in valid cycle ``v`` is read in cycle
+``v + 30``, which is two words ahead of the write pointer. The 64x64 regfile
+reads two words ahead in the same way, so its path is 64 valid cycles (128
+samples).
+
+Each macro read is registered at the macro's pins before any logic, and the
+macro inputs come from flops within 10 um. Both regfiles take their
+slice's valid-gated clock, because the kit's model drives the read data to X
+after an edge without a read. The tap store port is shared between the tap
+writer and the feedback unit (see Unit interfaces).
+
+The kit's macro models either lack pins that the LEF has or OR each write into
+the old word. The project therefore has its own model of each of the four
+macros, with a plain write, the old word at the read data in a write cycle,
+and X while the macro is not enabled. The sign-off configuration names these
+models.
+
+The kit gives these macros a typical view only, with an access time of
+218 ps and setup and hold of 50 ps. Sign-off derates them by 10%, to 240 ps
+and 55 ps, at every corner. A read registered at the pins then uses about a
+quarter of the period. The 55 ps of hold on each input needs about five hold
+buffers a pin, and the channel beside each tap store has room for them.
+Timing figures on macro paths, and figures that use the macro powers of the
+requirements, are estimates.
+
+Clocks
+------
+
+``clk`` enters at the northeast corner, where the modem's clock spine ends,
+while the correlator flops sit at the west inputs. A trunk built by the
+project's own clock script runs from the pin toward the southwest across the
+flop mass, on M6 and M7 at double width and spacing, with 12 to 16 taps along
+it. The longest path from the pin to a flop is then about 260 um.
+
+Gated and free registers hang on separate taps. Each clock gate sits at its
+tap, and each free tap is padded by one gate delay, because the tree builder
+balances a gate's clock pin as if it were a flop. The tree builder works only
+below the taps, with all tap nets listed, so it neither buffers the trunk
+again nor leaves a gated branch without a tree. The regfiles take their
+slice's gated clock, and the tap stores and the 64x28 macro hang on free taps
+beside their interface flops.
+
+=================================  ==================  ===================
+Part                               Insertion at SS     Skew at SS
+=================================  ==================  ===================
+port buffer                        25 ps
+trunk to the farthest tap          100 to 120 ps
+below the tap                      120 ps
+estimate                           245 to 265 ps
+target                             300 ps              60 ps
+limit                              350 ps              80 ps
+=================================  ==================  ===================
+
+The targets keep 50 ps of insertion and 20 ps of skew in hand against the
+limits. The project's own insertion and skew script measures both on the
+routed, extracted design at every corner. At NCH=3 the core is about 15%
+larger in each direction, so the trunk share grows to about 115 to 140 ps and
+the estimate stays below the target.
+
+``pclk`` is local to the control region at the south edge and clocks only
+the APB side.
+
+Resets
+------
+
+Every flop has a synchronous reset or none, because ASAP7's scan flops have
+no asynchronous reset. Datapath registers carry no reset, while the valid,
+marker, counter and state bits have one. Each reset passes a two-flop
+``brp_sync`` and one registered fan-out stage per unit, in its own clock.
+``presetn`` also passes a ``brp_sync`` into ``clk``, where it holds the commit
+acknowledge (see Crossings).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Reset
+     - Minimum low time
+     - What it does alone
+   * - ``rst_n``
+     - 5 ``pclk`` periods (50 ns)
+     - Resets the sweep state, the ingest counters and tag, the ranking list
+       and written bits, the sequencer and centres, the counters, the result
+       holding registers and the feedback interface. The core shadows return
+       to ``CONFIG_DEFAULT`` and ``core_defaults`` is set. The core's
+       acknowledge toggle reloads from the synchronized request, so a pending
+       commit is discarded. The APB side is not reset, and it sees the core
+       in reset through ``core_reset``.
+   * - ``presetn``
+     - 5 ``pclk`` periods (50 ns)
+     - Resets the staging registers, the commit buffer, the request toggle
+       (to 0) and the register copies. While the synchronized ``presetn`` is
+       low in ``clk``, the core holds its acknowledge toggle at 0 and makes no
+       copy. The core keeps running with its configuration.
+
+The minimum lengths and what you see at the ports are those of Lambent-BRP
+interface, section Resets. Lambent-BRP crossings works through the timing of
+each reset in both clocks.
+
+Crossings
+---------
+
+=========================  ===========  =============================================
+Crossing                   Direction    Method
+=========================  ===========  =============================================
+configuration commit       pclk to clk  commit buffer and request toggle, acknowledge
+                                        toggle back, both through ``brp_sync``
+status and results         clk to pclk  core-side holding registers, copied on a
+                                        synchronized request and acknowledge
+metric table read          both         ``table_request`` and ``table_slot`` to the
+                                        core, ``table_ack`` and ``table_entry`` back
+core reset state           clk to pclk  ``brp_sync``, read as ``core_reset``
+APB reset                  pclk to clk  ``brp_sync``, holds the acknowledge at 0
+=========================  ===========  =============================================
+
+A commit copies the staging registers into the commit buffer and flips the
+request toggle. The core copies the buffer into its shadows only in a cycle
+in which no sweep runs, then flips its acknowledge toggle. While the two
+toggles differ, ``commit_pending`` is set and a further commit gets
+``pslverr``, so the buffer is stable during a copy. A commit that the
+core has copied before the synchronized ``presetn`` reaches it stays applied,
+and one that it has not copied is discarded.
+
+Each path between the clocks is bounded by
+``set_max_delay 1.0 -ignore_clock_latency`` together with
+``set_false_path -hold``. No clock groups are used, so sign-off keeps the bound
+on each crossing. Lambent-BRP crossings gives each handshake and its worked
+timing.
+
+Scan
+----
+
+Plain flops are mapped to DFFHQN cells. After floorplan the project's own
+odb script swaps them to SDFH scan flops, and after global placement it
+stitches them by location into 8 chains. Chains 0 to 6 are in ``clk`` and are
+balanced within 10%. Chain 7 holds the ``pclk`` flops, so no chain mixes
+clocks and no lockup latch is needed. At NCH=2 the ``clk`` chains hold about
+1,100 flops each, and one load takes about 11 us at 100 MHz.
+
+Each chain's first and last flops lie within 10 um of its scan ports, and no
+chain ends on a ``brp_sync`` stage. SDFH has only a QN output, so the data
+inverts at every flop. A bit shifted into a chain of ``L`` flops leaves
+``scan_out`` after ``L`` shift cycles, inverted when ``L`` is odd, and the
+scan shift simulation must expect that.
+
+Clock gates are ICG cells, with the test enable tied to ``scan_en`` in
+``brp_clock_gate``, so the gated clocks run during shift.
+
+======  =================  ====================================================
+Mode    Clocks             ``scan_en``
+======  =================  ====================================================
+func    clk 1 ns, pclk     held at 0 by case analysis
+        10 ns
+shift   both 10 ns         held at 1 by case analysis
+======  =================  ====================================================
+
+The flow SDC leaves ``scan_en`` free so that the shift paths get hold
+repair. In func the scan ports get a constraint with a written reason,
+because SDFH keeps its SI timing checks in that mode too.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 (width to height), drawn for the chosen
+NCH and fixed at RTL freeze. Its area is the cell area of the synthesized
+netlist after scan swap, plus taps and macros, at 54% starting utilization.
+With the estimate at NCH=2 of 6,000 um^2 of cells and 3,569 um^2 of macros,
+the core is 9,569 / 0.54 = 17,720 um^2, which is about 170 x 106 um. At NCH=3,
+about 7,700 um^2 of cells and 5,310 um^2 of macros give about 196 x 123 um.
+
+========  ========================================  ========  ==========
+Edge      Ports                                     NCH=2     NCH=3
+========  ========================================  ========  ==========
+west      ``rx_*``, ``trn_*``                       82        114
+north     ``awv_*``, ``fb_*``, ``clk``, ``rst_n``   76        76
+          (``clk`` and ``rst_n`` at the east end)
+south     APB, ``pclk``, ``presetn``, scan          100       100
+========  ========================================  ========  ==========
+
+Each port is registered at its edge. An input's first flop and an output's
+last flop sit within 10 um of the pin. ``fb_ready`` drives the load enable of
+the ``fb_*`` output register directly, so its path is the tightest at the
+north edge, with about 470 ps for a fan-out to 66 enables.
+
+Each region is sized from its own cell area to about 50% starting density,
+so that no region starts far above the block's average.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region (NCH=2)
+     - Contents
+   * - west, x = 0 to about 75 um
+     - One horizontal slice per chain, chain 0 to the north. Each runs west to
+       east: ingest flops at the pins, correlator stages 1 to 6, stage 7 with
+       its 32x46 regfile, and the pair combiner with its 64x64 regfile. The
+       regfiles sit against the nearer north or south core edge, with their
+       pins facing the logic. The two slices hold about 3,310 um^2 of cells.
+   * - middle, about 75 to 110 um
+     - Tap writers, metric, ranking with the 64x28 macro on the south edge,
+       the sequencer and ``awv_*`` registers at the north edge, and the APB
+       registers and crossings at the south edge.
+   * - east, about 110 to 170 um
+     - The tap stores, upright against the south edge with their pins facing
+       west. One store sits against the east core edge, with a channel of at
+       least 20 um to its west for its interface flops and hold buffers. The
+       other store sits west of that channel.
+   * - northeast, above the tap stores
+     - Clock entry, the start of the trunk, the feedback formatter and the
+       ``fb_*`` registers.
+
+At NCH=3 the floorplan is drawn afresh on the same rules. The middle chain's
+regfiles go to an edge beside those of another chain, with a registered hop,
+and the three tap stores with their channels take a band of about 92 um.
+
+Macros are not rotated, because their pins are M4 stubs on one edge and M4
+runs horizontally. Each macro has a 2 um halo and sits flush with a core
+edge, so no row beside a macro is shorter than 14 um and each cell lies
+within 30 um of a tap. The placement and macro scripts find their objects by
+query.
+
+The final figures come from the trial run, which sets NCH before the outline
+is drawn.
+
+======================================  ================  ==============
+Figure                                  Estimate          Trial run
+======================================  ================  ==============
+NCH                                     2 in this build   not yet run
+synthesized cells                       22,600            not yet run
+cell area after scan swap and taps      6,000 um^2        not yet run
+macro area                              3,569 um^2        not yet run
+core at 54%, 1.6:1                      170 x 106 um      not yet run
+west slices                             x = 0 to 75 um    not yet run
+placed cells after hold repair          30,000            not yet run
+======================================  ================  ==============
+
+Power grid
+----------
+
+Signals use M1 to M7 only. M8 and M9 carry the power mesh, and the block's
+supply pins are its M9 straps, on which the modem top lands.
+
+======  ===========  =======================================================
+Layer   Direction    Use
+======  ===========  =======================================================
+M1, M2  along rows   rails
+M5      vertical     straps, also across the macros
+M6      horizontal   straps
+M7      vertical     via landings only
+M8      horizontal   straps
+M9      vertical     straps and supply pins
+======  ===========  =======================================================
+
+Each macro has its own grid, in which M5 straps over the macro cross all of
+its horizontal M4 power stripes.
+
+Sign-off feeds each supply at its M9 pins and adds the macro powers of the
+requirements to the workload's cell power at TT, 0.7 V. At NCH=2 the macros
+draw 2 x 6 + 2 x 3 + 2 x 2 + 1 = 23 mW (34 mW at NCH=3). With a first estimate
+of 20 to 40 mW for the cells, the block draws at most about 63 mW, which is 90
+mA in each rail. The limit of 3% of 0.7 V is 21 mV. The tap stores are the
+densest load, at 6 mW in 1,404 um^2 each, which is 1.5 to 2 times the density
+of the cell area, so their M5 straps carry the largest current. The drop in the
+modem top's grid down to the M9 pins is not part of this budget.
+
+Vt plan
+-------
+
+Closure runs with LVT as the primary flavour, which the flops and the clock
+tree use, and with SLVT allowed for repair. Leakage recovery is the last
+stage of the flow and works on the closed, routed database. It swaps cells
+with slack from LVT to RVT and from SLVT to LVT, in batches. After each batch
+it checks setup at SS and hold at SS and FF, and runs the insertion, skew,
+port-skew and clock-slew script. Cells on clock nets (buffers, inverters and
+clock gates) are not swapped, because the slower RVT clock cells would push
+insertion over its limit. Recovery stops when SLVT is at most 35% and RVT at
+least 30% of the standard cells, with taps, fill and decap left out of the
+count.
+
+The run record gives the Vt mix and the TT and SS leakage before and after
+recovery.
+
+Sizes
+-----
+
+The cell estimate below is the basis of the outline until the first
+synthesis counts the cells.
+
+==================================  ===========  =========  =========
+Unit                                Cells each   NCH=2      NCH=3
+==================================  ===========  =========  =========
+correlator                          5,300        10,600     15,900
+pair combiner and tap writer        1,300        2,600      3,900
+metric                              3,400        3,400      3,400
+control and crossings               2,500        2,500      2,500
+ingest, ranking, sequencer, fb      3,500        3,500      3,500
+synthesized, estimate                            22,600     29,200
+placed, estimate (a third more)                  30,000     39,000
+==================================  ===========  =========  =========
+
+About 8,100 of the cells at NCH=2 are flops, and about 5,600 of them sit
+behind clock gates. Repair, buffering and the clock tree typically add a
+third to the synthesized count.
+
+NCH is chosen by this rule. The first synthesis counts the cells, and a
+trial run through clock tree and hold repair gives the ratio of placed to
+synthesized cells. NCH is then set to the value whose placed count is nearest
+48,000, before the outline is drawn. By the estimate that is NCH=3. If no
+value comes near, the planned size is corrected in this specification, and
+nothing is padded or cut to reach it.
+
 Unit interfaces
 ---------------
 
 Every unit runs on ``clk`` unless noted, and every signal in these tables
 leaves a register. A pulse is high for exactly one ``clk`` cycle. Each unit
 receives ``reset_n_sync``, the output of the ``rst_n`` synchronizer, and
-registers it once as its own active-high synchronous ``reset``, so the core
-is in reset from the third ``clk`` edge after ``rst_n`` falls to the third
-after it rises. Types come from ``brp_pkg``.
+registers it once as its own active-high synchronous ``reset``. The core is
+therefore in reset from the third ``clk`` edge after ``rst_n`` falls to the
+third after it rises. Types come from ``brp_pkg``.
 
 Ingest to sequencer, ranking and metric
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -17,11 +667,11 @@ Ingest to sequencer, ranking and metric
 =====================  =====  =================================================
 Signal                 Width  Meaning
 =====================  =====  =================================================
-``message_start``      1      pulse: a start message was accepted
+``message_start``      1      pulse, a start message was accepted
 ``message_type``       2      type of the last accepted start, held
 ``message_count``      7      subfield count (1 to 64) of that start, held
-``message_abort``      1      pulse: an abort message arrived (any state)
-``message_reject``     1      pulse: a start arrived while ``report_busy``
+``message_abort``      1      pulse, an abort message arrived (in any state)
+``message_reject``     1      pulse, a start arrived while ``report_busy``
 ``sweep_tag``          2      incremented with every ``message_start`` and
                               ``message_abort``, in the same edge
 ``measuring``          1      high from the edge after subfield 0's first
@@ -32,10 +682,10 @@ Signal                 Width  Meaning
 ``boundary_last``      1      that slot is ``message_count - 1``
 =====================  =====  =================================================
 
-``message_*`` pulses are set at the edge after the one that samples the
+The ``message_*`` pulses are set at the edge after the one that samples the
 message at the pins. The ingest rejects a start in any cycle in which the
-sequencer's ``report_busy`` is high. It stops counting the field on every
-abort and on every accepted start, and a field that was stopped raises no
+sequencer's ``report_busy`` is high. It stops counting the field at every
+abort and every accepted start, and a field that was stopped raises no
 further ``boundary``.
 
 Tap bus, tap writers to tap stores and metric
@@ -44,12 +694,12 @@ Tap bus, tap writers to tap stores and metric
 =====================  ========  ==============================================
 Signal                 Width     Meaning
 =====================  ========  ==============================================
-``tap_write``          1         pulse: one 128-bit word for every chain
-``tap_address``        8         ``4*slot + word``; word ``w`` holds taps
+``tap_write``          1         pulse, one 128-bit word for every chain
+``tap_address``        8         ``4*slot + word``, where word ``w`` holds taps
                                  ``4w`` to ``4w+3``
 ``tap_tag``            2         ``sweep_tag`` of the samples measured
-``tap_data``           128*NCH   chain ``c`` at ``[128*c +: 128]``; tap
-                                 ``4w+k`` at ``[32*k +: 32]``, ``{Q, I}``
+``tap_data``           128*NCH   chain ``c`` at ``[128*c +: 128]``, with tap
+                                 ``4w+k`` at ``[32*k +: 32]`` as ``{Q, I}``
 =====================  ========  ==============================================
 
 A slot's four words are written in order 0 to 3, all before that slot's
@@ -79,22 +729,23 @@ Ranking to sequencer, feedback and crossings
 =====================  ============  ==========================================
 Signal                 Width         Meaning
 =====================  ============  ==========================================
-``best``               8 entries     ``rank_entry_t``, rank 0 first; changes
+``best``               8 entries     ``rank_entry_t``, rank 0 first, changes
                                      only in the cycle of a ``rank_update``
 ``rank_update``        1             pulse, at most 10 cycles after a
-                                     ``metric_valid`` of the current tag
-``rank_slot``          6             the slot inserted
-``table_ack``          1             pulse: ``table_entry`` holds the slot
+                                     ``metric_valid`` of the current tag,
+                                     whether or not the slot enters the list
+``rank_slot``          6             the slot ranked
+``table_ack``          1             pulse, ``table_entry`` holds the slot
                                      requested
 ``table_entry``        32            ``{written, 3'b0, peak, metric}``
 =====================  ============  ==========================================
 
 ``message_start`` clears the list and every slot's written bit. A
 ``metric_valid`` whose tag differs from ``sweep_tag`` changes nothing. The
-ranking writes ``{metric, peak}`` to the 64x28 macro at the slot's address and
-serves ``table_request`` (pulse) with ``table_slot`` (6 bits) from the
-crossings in a cycle free of writes, with ``table_ack`` at most 8 cycles
-later.
+ranking writes ``{metric, peak}`` to the 64x28 macro at the slot's address. It
+serves a ``table_request`` (pulse) with ``table_slot`` (6 bits) from the
+crossings in a cycle free of writes, and answers with ``table_ack`` at most 8
+cycles later.
 
 Sequencer to ingest, feedback and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,8 +756,9 @@ Signal                 Width  Meaning
 ``state``              3      ``sweep_state_e``
 ``report_busy``        1      ``state`` is report
 ``sweep_idle``         1      ``state`` is idle
-``report_start``       1      pulse: the report begins; the signals below are
-                              valid and hold until the next ``message_start``
+``report_start``       1      pulse, the report begins, and the signals below
+                              are valid and hold until the next
+                              ``message_start``
 ``sweep_type``         2      type of the sweep
 ``sweep_count``        7      subfield count
 ``sweep_sls_base``     6      ``sls_base`` used
@@ -123,26 +775,32 @@ Signal                 Width  Meaning
 
 The sequencer owns ``awv_idx`` and ``awv_valid``. A ``boundary`` passes two
 registers on its way north, and the ``awv_idx`` register loads at the third
-edge after ``boundary`` is set. The sequencer enters report when a
-``rank_update`` for slot ``count - 1`` follows the last ``boundary``, and
-leaves it at ``report_done``.
+edge after ``boundary`` is set. The sequencer enters report once it has seen
+both the last ``boundary`` and the ``rank_update`` for slot ``count - 1``,
+which can come in either order, and leaves it at ``report_done``.
 
 Feedback
 ~~~~~~~~
 
-``brp_fb`` takes ``report_start``, the sweep signals and ``best``, reads the
+``brp_fb`` takes ``report_start``, the sweep signals and ``best``. It reads the
 tap stores through ``store_read`` and ``store_address`` (8 bits), and pulses
-``report_done`` when the MAC takes the word with ``fb_last``. The tap store
-port is shared in the top: ``tap_write`` takes it when both ask, which cannot
-happen because starts are rejected during a report.
+``report_done`` when the MAC takes the word with ``fb_last``. The header word's
+``fb_valid`` is set at the sixth edge after ``report_start`` is set. The
+sequencer sets ``awv_valid`` for the new ``rx_centre`` at the same edge, so
+that the two appear together at the pins. The tap store port is shared in the
+top, and ``tap_write`` takes it when both ask. That cannot happen, because
+starts are rejected during a report.
 
 Crossings
 ~~~~~~~~~
 
-``brp_cdc`` (``clk``) and ``brp_regs`` (``pclk``) form the crossings. Towards
-the core, ``brp_cdc`` gives ``config`` (``config_t``, the shadows, reset to
-``CONFIG_DEFAULT``), ``config_applied`` (pulse, the edge in which a commit was
-copied) and ``table_request`` with ``table_slot``. It copies a commit only in
-a cycle with ``sweep_idle`` high. It captures ``best`` and the sweep signals
-at ``report_start`` for the result registers, and samples ``state``,
-``rx_centre``, ``tx_centre`` and the counters for the status registers.
+``brp_cdc`` (in ``clk``) and ``brp_regs`` (in ``pclk``) form the crossings.
+Towards the core, ``brp_cdc`` gives ``config`` (``config_t``, the shadows,
+reset to ``CONFIG_DEFAULT``), ``config_applied`` (pulse, in the edge in which
+a commit was copied) and ``table_request`` with ``table_slot``. It copies a
+commit only in a cycle with ``sweep_idle`` high. While the synchronized
+``presetn`` is low, it holds its acknowledge toggle at 0 and copies nothing.
+It captures ``best`` and the
+sweep signals at ``report_start`` for the result registers, and samples
+``state``, ``rx_centre``, ``tx_centre`` and the counters for the status
+registers.

@@ -1,0 +1,220 @@
+Lambent-BRP design review
+=========================
+
+The plan of ``brp`` was reviewed against the requirements before design work
+began. Each finding was shown with a concrete failing case, and the plan was
+fixed before the specification was written. The findings fall into three
+classes: ordinary operation (O), limits, errors and mode changes (L), and
+budgets (B).
+
+A finding is of high severity when it breaks the function in normal use or a
+sign-off limit, and of medium severity when it breaks only a rare case or
+uses up a margin. The bench runs named below are described in the testbench
+README, and the results of every run are kept in runs/ and in the bench log,
+not here.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 26 7 27 18
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The Golay stage equations delayed the wrong branch.
+     - Ga128 is the time-reversed response of the recursion, which delays
+       the B branch. A correlator that delays the A branch gives a tap of 0
+       where 256 is due on a clean unit subfield.
+     - high
+     - Each stage delays only B, as
+       ``A_k = A_{k-1} + W_k*B_{k-1}(n-D_k)`` and
+       ``B_k = A_{k-1} - W_k*B_{k-1}(n-D_k)`` from ``A_0 = B_0 = x``. The
+       specification defines Ga128 and Gb128 by this recursion.
+     - Self-check of the reference model (``model/brp_model.py``, the
+       recursion against a direct correlation). ``test=extremes`` (impulse
+       and clean unit subfield).
+   * - O2
+     - The 64-sample split delay had two lengths, and regfile reads were
+       lost in valid gaps.
+     - A word written in valid cycle ``v`` left the macro's pin register at
+       ``v+33`` and the flop line at ``v+32``, so every rebuilt stage-7
+       value mixed two samples. The kit's regfile drives X after an edge
+       without a read, which loses 12% of the words at 88% valid.
+     - high
+     - Both regfiles read two words ahead of the write pointer and take the
+       slice's valid-gated clock, so the macro path equals the 32-stage flop
+       line in valid cycles.
+     - ``test=gaps`` (random valid gaps, also at every subfield boundary).
+   * - O3
+     - The kit's model of ``fakeram_256x128`` ORs each write into the old
+       word.
+     - An SLS sweep stores 0x0100 in a tap, the next sweep stores 0x0023 at
+       the same address, and the feedback reads 0x0123. Under Icarus the
+       first sweep already reads X.
+     - high
+     - The project has its own models of all four macros (plain write, old
+       word on a write cycle, X when not enabled), named in its sign-off
+       configuration.
+     - ``test=workload`` (consecutive sweeps write the same slots).
+   * - O4
+     - A clamp at -128 made the taps inexact and was not needed.
+     - A full-scale subfield with samples at -128 has an exact tap of 32648,
+       and the clamp gives 32512.
+     - medium
+     - No clamp. Widths follow from the signs of the weights, with ``8+k``
+       bits at stage ``k``, 15 bits for Ga and Gb, and taps of -32632 to
+       32648 in 16 bits.
+     - ``test=extremes`` (full-scale and -128 subfields).
+   * - O5
+     - A start offset counted in valid cycles cannot place a field that
+       starts on lane 1.
+     - Half of the packets start on the second lane. The window then holds
+       delays ``W-1`` to ``W+14``, and the peak index is off by one.
+     - high
+     - The offset counts samples and its LSB selects the lane. The ingest
+       and the tap writer handle a window across the lane boundary.
+     - ``test=fields`` (start offsets of both parities).
+   * - L1
+     - Registering ``fb_ready`` at its pin breaks valid/ready.
+     - A one-cycle stall loses one word and the end of a stall repeats one,
+       so any backpressure corrupts the 137-word report.
+     - high
+     - ``fb_ready`` drives the load enable of the output register directly,
+       and the two-entry skid buffer passes a registered ready upstream. The
+       tap store read pipeline holds address and ce while stalled.
+     - ``test=stalls`` (stalls of 1, 2 and 100 cycles at the header, at a
+       pair word and at ``fb_last``).
+   * - L2
+     - The configuration commit had no acknowledge.
+     - A commit during a sweep followed by a staging write applies a value
+       that was never committed. A write near the copy edge tears bits, and
+       two commits in one sweep cancel.
+     - high
+     - Staging registers, a commit buffer in ``pclk``, request and
+       acknowledge toggles through ``brp_sync``, and ``commit_pending``. A
+       commit while one is pending gets ``pslverr``, and the core copies only
+       while idle.
+     - ``test=commit`` (commit and staging writes during a 64-subfield
+       sweep, two commits in one sweep, a commit in the cycle a sweep ends).
+       ``test=apb`` (``pslverr`` on a commit while pending).
+   * - L3
+     - A truncated or over-counted TRN field blocked every later sweep.
+     - With a count of 32 and the packet lost after subfield 9, the datapath
+       waits forever and every later start is rejected until ``rst_n``.
+     - high
+     - An abort is accepted in every state and discards the sweep. A start
+       during a running sweep discards it and begins the new one. Starts are
+       rejected only while a completed sweep's report drains, and a report
+       already streaming completes with ``fb_last``.
+     - ``test=restart`` (abort in each state, start in each state).
+       ``test=fields`` (truncated field then a start, count longer than the
+       field).
+   * - L4
+     - A reset of one domain alone left a configuration that depended on
+       history.
+     - An APB reset after one commit made the core adopt defaults, and after
+       two commits the core kept the old values.
+     - medium
+     - On ``rst_n`` the shadows reset to defaults, the core's acknowledge
+       reloads from the synchronized request and ``core_defaults`` is set.
+       The ``presetn`` part of this fix was replaced after R1.
+     - ``test=resets`` (each reset alone after one and after two commits,
+       ``presetn`` during a pending commit).
+   * - L5
+     - A scan chain could end on a synchronizer's first stage, and the scan
+       ports had no constraint in func.
+     - Stitching by location ends a chain at the flop nearest ``scan_out``,
+       which can be the first stage of a ``brp_sync``, and the crossings
+       check then fails after layout. SDFH keeps its SI checks in func.
+     - high
+     - The stitch script takes each chain's end flops within 10 um of its
+       scan port and never a ``brp_sync`` stage. The func constraints give
+       the scan ports a delay with a written reason.
+     - CI floorplan and scan check. Sign-off crossings and constrained
+       checks.
+   * - B1
+     - The plan's own estimate picks NCH=3, and the floorplan did not fit
+       NCH=3.
+     - 23,000 synthesized cells at NCH=2 are about 30,000 placed, and NCH=3
+       gives about 39,000, nearer 48,000, with ten macros and a core of about
+       196 x 123 um.
+     - high
+     - NCH is set from a trial run through clock tree and hold repair,
+       before the outline is drawn. The floorplan is drawn for the chosen
+       NCH, with a stated variant for NCH=3.
+     - Trial run record in runs/.
+   * - B2
+     - Clock gates under a hand-built tree broke the skew limit, and the
+       insertion delay had little margin.
+     - 5,600 of 8,100 flops sit behind gates, and gated leaves arrived 62 to
+       87 ps after free ones. A trunk through a central root was 307 um long,
+       which gave 284 to 373 ps of insertion with derate.
+     - high
+     - Gated and free registers hang on separate taps, each gate sits at its
+       tap and free taps are padded by one gate delay. The trunk runs from
+       the pin toward the southwest with 12 to 16 taps along it.
+     - The project's own clock insertion and skew script, at every corner on
+       the routed design.
+   * - B3
+     - The west third could not hold the two correlator slices.
+     - 12,700 cells (3,310 um^2) in 4,890 um^2 of free area start at 68% and
+       reach 75 to 80% after growth, while the rest of the core sits at 32%.
+     - medium
+     - Regions are sized from their own cell area to about 50% starting
+       density. At NCH=2 the slices take x = 0 to about 75 um.
+     - Placement density and congestion maps in runs/.
+   * - B4
+     - Leakage recovery could swap clock cells and break insertion or skew
+       without any check seeing it.
+     - LVT to RVT at SS slows BUFx12f and ICGx4 by about 30%, which gives
+       360 to 375 ps of insertion. One swapped branch moves 30 to 40 ps.
+     - high
+     - Cells on clock nets are never swapped. The insertion, skew, port-skew
+       and clock-slew script runs after each batch, with setup and hold.
+     - Leakage recovery record in runs/, with the figures before and after.
+
+Findings on the revised plan
+----------------------------
+
+A second reading of the revised plan found two more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 26 7 27 18
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An APB reset just after a commit makes the core commit again and
+       again.
+     - The request toggle reloads from the synchronized acknowledge. If
+       ``presetn`` falls before the acknowledge of a commit has returned, the
+       request goes back to its old value, the core sees the toggles differ,
+       copies the buffer again and flips its acknowledge. The request follows
+       that flip while ``presetn`` stays low, so the copies repeat.
+     - medium
+     - The request toggle resets to 0. ``presetn`` is synchronized into
+       ``clk``, and while it is low there the core holds its acknowledge at 0
+       and makes no copy.
+     - ``test=resets``
+   * - R2
+     - A measurement in flight from a discarded sweep enters the new sweep's
+       ranking.
+     - A start arrives a few cycles after the last window tap of slot 20.
+       The taps of slot 20 are still in the pipeline, the metric completes
+       them and the ranking inserts slot 20 into the new sweep.
+     - high
+     - A two-bit sweep tag travels from the ingest to the ranking and changes
+       at every start and abort. The metric drops words of another tag and
+       restarts its sum, and the ranking ignores a metric of another tag.
+     - ``test=restart``
