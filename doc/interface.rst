@@ -62,7 +62,8 @@ at or after the cycle that carries its TRN message.
 TRN messages
 ------------
 
-A message is one cycle with ``trn_valid`` high.
+A message is one cycle with ``trn_valid`` high. Consecutive messages must be
+at least 4 ``clk`` cycles apart.
 
 =========  ===========  =====================================================
 Bits       Field        Meaning

@@ -31,14 +31,8 @@ package brp_pkg;
     logic [5:0] window_start;
   } config_t;
 
-  localparam config_t CONFIG_DEFAULT = '{
-    load_centres: 1'b0,
-    tx_centre:    6'd0,
-    rx_centre:    6'd0,
-    sls_base:     6'd0,
-    shift:        3'd6,
-    window_start: 6'd0
-  };
+  // load_centres, tx_centre, rx_centre, sls_base, shift, window_start
+  localparam config_t CONFIG_DEFAULT = {1'b0, 6'd0, 6'd0, 6'd0, 3'd6, 6'd0};
 
   // one ranked slot
   typedef struct packed {
