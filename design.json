@@ -22,16 +22,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "brp_tb",
-    "files": ["tb/brp_tb_pkg.sv", "tb/brp_tb.sv"],
+    "files": [
+      "tb/brp_tb_pkg.sv",
+      "tb/brp_tb_tests.sv",
+      "tb/brp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -48,9 +72,25 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/brp_model.py",
-  "macros": ["fakeregfile_32x46", "fakeregfile_64x64", "fakeram_256x128", "fakeram7_64x28"],
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeregfile_64x64",
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["flow/constraints/brp_func.sdc"]},
-  "goal": {"figure": "bench_estimate_valid_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "flow/constraints/brp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_estimate_valid_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -112,9 +112,8 @@ Findings on the plan
        during a running sweep discards it and begins the new one. Starts are
        rejected only while a completed sweep's report drains, and a report
        already streaming completes with ``fb_last``.
-     - ``test=restart`` (abort in each state, start in each state).
-       ``test=fields`` (truncated field then a start, count longer than the
-       field).
+     - ``test=fields`` (truncated field then a start, count longer than the
+       field, abort in each state, start during a report).
    * - L4
      - A reset of one domain alone left a configuration that depended on
        history.
