@@ -418,6 +418,7 @@ package brp_tb_pkg;
   int long_gap_max = 400;
   bit clear_after_boundary = 1'b0;
   int hold_after_message = 0;
+  int slot_end_idle = 0;
 
   function automatic int gap_length(input bit at_boundary);
     int length;
@@ -1021,6 +1022,8 @@ package brp_tb_pkg;
             gap += hold_after_message;
           if (clear_after_boundary && slot > 0 && line <= slot_last_line(offset, slot - 1) + 4)
             gap = 0;
+          if (line == slot_line)
+            gap += slot_end_idle;
           if (gap > 0)
             drive_idle(gap);
         end

@@ -1026,6 +1026,106 @@ package brp_tb_tests;
       `CHECK(status[6:4] === state, ("STATUS.state %s: expected %0d, seen %0d", what, state, status[6:4]))
     endtask
 
+    // Read TABLE_0 and TABLE_1 in turn, back to back, while the later slots
+    // are ranked. The read loop keeps a fixed period, and the slots end
+    // 320 + slot_end_idle clk cycles apart, a count with no factor in common
+    // with it, so the ranking of each slot meets another cycle of the loop.
+    static task table_reads_racing(input int rec, input string what);
+      bit          seen_new [2];
+      int          reads;
+      int          total;
+      real         period;
+      logic [31:0] first [2];
+      for (int j = 0; j < 2; j++) begin
+        seen_new[j] = 1'b0;
+        first[j] = rec_table(rec, j);
+      end
+      `CHECK(first[0] !== first[1], ("%s: TABLE_0 and TABLE_1 hold the same entry", what))
+      while (!(sweep_running && field_slots_done >= 2))
+        @(posedge core_sample);
+
+      // measure the loop, then read until the last slot
+      reads = 4;
+      total = 0;
+      period = 0.0;
+      for (int batch = 0; batch < 2; batch++) begin
+        apb_lock.get(1);
+        apb_ops.delete();
+        for (int i = 0; i < reads; i++)
+          bench::apb_queue(1'b0, table_addr(i % 2), '0);
+        bench::apb_run();
+        for (int i = 0; i < reads; i++) begin
+          logic [31:0] seen;
+          int          slot;
+          slot = i % 2;
+          seen = apb_ops[i].rdata;
+          `CHECK(apb_ops[i].error === 1'b0 && (seen === first[slot] || (seen === '0 && !seen_new[slot])),
+                 ("%s: TABLE_%0d read back to back: seen %h, expected 0 or %h%s", what, slot, seen,
+                  first[slot], seen_new[slot] ? " (entry read before)" : ""))
+          if (seen === first[slot])
+            seen_new[slot] = 1'b1;
+        end
+        if (batch == 0)
+          period = (apb_ops[reads - 1].setup_time - apb_ops[0].setup_time) / real'(reads - 1);
+        apb_lock.put(1);
+        total += reads;
+        if (batch == 0) begin
+          int cycles;
+          cycles = (rec_count(rec) - field_slots_done) * (320 + slot_end_idle);
+          reads = 2 * (cycles / (2 * int'(period / clk_period_ns))) + 2;
+        end
+      end
+      phase($sformatf("%s: %0d TABLE reads, one every %0.1f ns, slots %0d clk cycles apart", what, total,
+                      period, 320 + slot_end_idle));
+    endtask
+
+    // Change the period in a function of its own, for the same reason as
+    // release_sender. Call it at a drive point, so that no cycle gets shorter.
+    static function void set_pclk_period(input real period);
+      pclk_period_ns = period;
+    endfunction
+
+    // Read the copies back to back with pclk slightly slower than a tenth of
+    // clk, so that the pclk edges move through every phase of clk. A pclk of
+    // exactly ten clk periods keeps one phase and hides faults of the
+    // handshakes that depend on it. The core is idle and no reset is pulsed,
+    // since the minimum reset length is given in pclk periods.
+    static task copies_with_drift(input real period, input int rounds);
+      logic [31:0] counts;
+      logic [31:0] status;
+      @(posedge apb_drive);
+      set_pclk_period(period);
+      counts = {8'h00, count_rejected, count_discarded, count_completed};
+      for (int round = 0; round < rounds; round++) begin
+        apb_lock.get(1);
+        apb_ops.delete();
+        bench::apb_queue(1'b0, ADDR_COUNTS, '0);
+        bench::apb_queue(1'b0, ADDR_STATUS, '0);
+        bench::apb_queue(1'b0, ADDR_CENTRES, '0);
+        bench::apb_queue(1'b0, ADDR_RESULT, '0);
+        bench::apb_run();
+        `CHECK(apb_ops[0].error === 1'b0 && apb_ops[0].rdata === counts,
+               ("pclk at %0.2f ns, round %0d: COUNTS expected %h, seen %h", period, round, counts,
+                apb_ops[0].rdata))
+        `CHECK(apb_ops[1].error === 1'b0 && apb_ops[1].rdata === 32'h0000_0000,
+               ("pclk at %0.2f ns, round %0d: STATUS expected idle with nothing pending, seen %h", period,
+                round, apb_ops[1].rdata))
+        `CHECK(apb_ops[2].error === 1'b0 && apb_ops[2].rdata === last_results[RESULT_WORDS - 1],
+               ("pclk at %0.2f ns, round %0d: CENTRES expected %h, seen %h", period, round,
+                last_results[RESULT_WORDS - 1], apb_ops[2].rdata))
+        `CHECK(apb_ops[3].error === 1'b0 && apb_ops[3].rdata === last_results[0],
+               ("pclk at %0.2f ns, round %0d: RESULT expected %h, seen %h", period, round, last_results[0],
+                apb_ops[3].rdata))
+        apb_lock.put(1);
+      end
+      bench::expect_write(ADDR_COMMIT, rand32(), 1'b0, "commit with pclk drifting");
+      bench::wait_commit_applied();
+      bench::read_status(status);
+      `CHECK(status === 32'h0000_0000, ("STATUS after a commit with pclk drifting: %h", status))
+      @(posedge apb_drive);
+      set_pclk_period(10.0);
+    endtask
+
     static task test_apb();
       logic [31:0] status;
 
@@ -1093,6 +1193,30 @@ package brp_tb_tests;
         bench::wait_apb(COPY_AGE_LIMIT + 2);
         expect_state(3'd0, "when idle");
       end
+
+      // TABLE reads that meet the ranking of a slot
+      load_case("workload");
+      bench::fresh_core();
+      gap_per_mille = 0;
+      for (int k = 0; k < 2; k++) begin
+        bench::wait_idle(IDLE_MARGIN);
+        slot_end_idle = k == 0 ? 3 : 1;
+        if (rec_commit(k))
+          bench::commit_config(rec_window(k), rec_schedule(k));
+        phase($sformatf("workload record %0d with TABLE_0 and TABLE_1 read back to back", k));
+        fork
+          bench::play_reported(k);
+          table_reads_racing(k, $sformatf("workload record %0d", k));
+        join
+        bench::check_after_report(k);
+      end
+      slot_end_idle = 0;
+      gap_per_mille = 120;
+
+      // copies while pclk drifts against clk
+      bench::wait_idle(IDLE_MARGIN);
+      phase("copies read back to back with pclk at 10.07 ns");
+      copies_with_drift(10.07, 40);
     endtask
 
     // -------------------------------------------------------------------------
