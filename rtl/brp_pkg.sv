@@ -1,7 +1,7 @@
 // Lambent-BRP definitions
 package brp_pkg;
 
-  localparam int NCH_BUILD = 2;
+  localparam int NCH_BUILD = 3;
   localparam int TAPS = 16;
   localparam int SLOTS = 64;
   localparam int RANKS = 8;

@@ -1,0 +1,90 @@
+# Lambent-BRP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+NCH ?= 3
+THREADS ?= 4
+OUT := build/brp$(if $(filter 3,$(NCH)),,-nch$(NCH))
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_COMMON := flow/config.tcl flow/open.tcl flow/report.tcl
+SDC := flow/constraints/brp_func.sdc flow/constraints/brp_shift.sdc flow/constraints/brp_common.sdc
+RUN := env OUT=$(OUT) NCH=$(NCH) THREADS=$(THREADS)
+OPENROAD := $(RUN) openroad -no_init -exit
+
+.PHONY: synth floorplan scan global place cts_trial check_floorplan early flow-ci function ci cases image FORCE
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_floorplan.odb
+scan: $(OUT)/3_scan.odb
+global: $(OUT)/4_1_global.odb
+place: $(OUT)/4_place.odb
+cts_trial: $(OUT)/5_cts_trial.odb
+flow-ci: place early check_floorplan
+
+# Rewrite a stage's stamp only when the content of its inputs or its settings change,
+# so that a fresh checkout with new file dates rebuilds nothing.
+define stamp
+	@mkdir -p $(dir $@) $(OUT)/logs
+	@{ sha256sum $(filter-out FORCE,$^); echo "NCH=$(NCH) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(STAMP_EXTRA)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(notdir $@) changed"; fi
+endef
+
+$(OUT)/stamps/synth: STAMP_EXTRA = RTL_FILES=$(RTL_FILES)
+$(OUT)/stamps/synth: $(RTL_FILES) flow/synth.tcl flow/config.tcl FORCE
+	$(stamp)
+$(OUT)/1_synth.v: $(OUT)/stamps/synth
+	$(RUN) RTL_FILES="$(RTL_FILES)" yosys -q -l $(OUT)/logs/1_synth.log -c flow/synth.tcl
+	@grep -E "cells$$|Chip area" $(OUT)/1_synth.stat
+
+$(OUT)/stamps/floorplan: $(OUT)/1_synth.v flow/floorplan.tcl flow/pdn.tcl flow/rc.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(OUT)/2_floorplan.odb: $(OUT)/stamps/floorplan
+	$(OPENROAD) flow/floorplan.tcl | tee $(OUT)/logs/2_floorplan.log
+
+$(OUT)/stamps/scan: $(OUT)/2_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(OUT)/3_scan.odb: $(OUT)/stamps/scan
+	$(OPENROAD) flow/scan_swap.tcl | tee $(OUT)/logs/3_scan.log
+
+$(OUT)/stamps/global: $(OUT)/3_scan.odb $(OUT)/1_synth.sync flow/global_place.tcl flow/scan_stitch.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(OUT)/4_1_global.odb: $(OUT)/stamps/global
+	$(OPENROAD) flow/global_place.tcl | tee $(OUT)/logs/4_1_global.log
+
+$(OUT)/stamps/place: $(OUT)/4_1_global.odb flow/place.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(OUT)/4_place.odb: $(OUT)/stamps/place
+	$(OPENROAD) flow/place.tcl | tee $(OUT)/logs/4_place.log
+
+$(OUT)/stamps/cts_trial: $(OUT)/4_place.odb flow/cts_trial.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(OUT)/5_cts_trial.odb: $(OUT)/stamps/cts_trial
+	$(OPENROAD) flow/cts_trial.tcl | tee $(OUT)/logs/5_cts_trial.log
+
+$(OUT)/1_synth.sync: $(OUT)/1_synth.v
+
+# checks, run every time
+check_floorplan: $(OUT)/4_place.odb
+	$(OPENROAD) flow/check_floorplan.tcl | tee $(OUT)/logs/check_floorplan.log
+
+early: $(OUT)/4_place.odb
+	signoff run signoff/brp.toml --early $(OUT)/4_place.odb --out build/signoff/early
+
+# testbench, mutants and coverage on the RTL
+function:
+	signoff run signoff/brp.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/function
+
+# continuous integration: the function checks beside the flow through placement
+ci:
+	$(MAKE) -j 2 function flow-ci
+
+# regenerate the testbench cases from the reference model
+cases:
+	python3 model/gen_cases.py --nch $(NCH)
+
+image: $(OUT)/4_place.odb
+	$(OPENROAD) flow/image.tcl
+	$(RUN) klayout -zz -r flow/image.py
+
+FORCE:

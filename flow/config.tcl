@@ -1,0 +1,91 @@
+# Flow settings
+
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set site_name asap7sc7p5t
+set row_height 0.27
+
+# Vt flavours: LVT first, SLVT for repair, RVT for the clock gate and later recovery
+set vt_lef_tags {L SL R}
+set vt_lib_tags {LVT SLVT RVT}
+set cell_families {AO INVBUF OA SIMPLE SEQ}
+set lib_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+
+# macros, each with a typical view only
+set macro_masters {fakeregfile_32x46 fakeregfile_64x64 fakeram_256x128 fakeram7_64x28}
+
+# synthesis
+set synth_top brp
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set flop_cell DFFHQNx1_ASAP7_75t_L
+set abc_delay_ps 900
+set abc_driver_cell BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set port_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# cells kept out of mapping and repair
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFHQNx2* DFFHQNx3* DFFASRHQNx1* DHL* DLL* *_ASAP7_75t_R}
+
+# floorplan
+set core_utilization 0.54
+set aspect_ratio 1.6
+set core_margin 2.16
+set macro_halo 2.0
+set min_row_length 14.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set store_channel 21.0
+
+# share of the core width taken by the chain slices, and the edge of each chain's regfiles
+set slice_fraction {1 0.30 2 0.44 3 0.45}
+set chain_edges {1 {0 north} 2 {0 north 1 south} 3 {0 north 1 north 2 south}}
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_spacing 0.384
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set mesh_width 1.6
+set mesh_pitch 21.6
+set mesh_offset 2.2
+set macro_m5_pitch 2.16
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# routing
+set signal_layers M1-M7
+set clock_layers M4-M7
+set grt_min_layer M2
+
+# scan
+set scan_chains 8
+set scan_clk_chains 7
+set scan_flop SDFHx1_ASAP7_75t_L
+set scan_balance 0.10
+set scan_end_distance 10.0
+set scan_pull_distance 40.0
+
+# placement
+set place_density 0.56
+set setup_margin 0
+set hold_margin 5
+
+# clock tree
+set cts_buffer BUFx12f_ASAP7_75t_L
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set macro_clock_pins {clk rclk wclk}

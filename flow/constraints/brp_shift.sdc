@@ -1,0 +1,37 @@
+# Lambent-BRP scan shift mode
+
+# clocks, both from the tester
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+# scan enable
+# Hold scan_en high for the whole shift.
+set_case_analysis 1 [get_ports scan_en]
+
+source flow/constraints/brp_common.sdc
+
+# core ports against the test clock
+set core_inputs [get_ports {rx_* trn_* fb_ready}]
+set core_outputs [get_ports {fb_data* fb_valid fb_last awv_idx* awv_valid}]
+set_input_delay {*}$clk_arrival -max 4000 $core_inputs
+set_input_delay {*}$clk_arrival -min 0 $core_inputs
+set_output_delay {*}$clk_arrival -max 4000 $core_outputs
+set_output_delay {*}$clk_arrival -min 0 $core_outputs
+
+# APB ports
+set_input_delay {*}$pclk_arrival -max 4000 [get_ports {psel penable pwrite paddr* pwdata*}]
+set_input_delay {*}$pclk_arrival -min 0 [get_ports {psel penable pwrite paddr* pwdata*}]
+set_output_delay {*}$pclk_arrival -max 4000 [get_ports {prdata* pready pslverr}]
+set_output_delay {*}$pclk_arrival -min 0 [get_ports {prdata* pready pslverr}]
+
+# scan chains, 0 to 6 on clk and 7 on pclk
+set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$clk_arrival -max 4000 $clk_scan_in
+set_input_delay {*}$clk_arrival -min 0 $clk_scan_in
+set_output_delay {*}$clk_arrival -max 4000 $clk_scan_out
+set_output_delay {*}$clk_arrival -min 0 $clk_scan_out
+set_input_delay {*}$pclk_arrival -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$pclk_arrival -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$pclk_arrival -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$pclk_arrival -min 0 [get_ports {scan_out[7]}]
