@@ -5,7 +5,7 @@ The ``brp`` block has three interfaces in the core clock ``clk`` (samples and
 TRN timing from the front end, the AWV index to the antenna controller, and
 feedback to the MAC) and one APB3 slave in ``pclk``. This document gives what
 you see at the ports and registers. ``NCH`` is the number of receive chains
-(1 to 3) and is 2 in this build.
+(1 to 3) and is 3 in this build.
 
 Ports
 -----
@@ -186,7 +186,7 @@ reports as many pairs as it has slots.
 Feedback report
 ---------------
 
-A completed sweep sends one report of ``9 + 64*NCH`` words (137 at NCH=2):
+A completed sweep sends one report of ``9 + 64*NCH`` words (201 at NCH=3):
 
 #. a header word,
 #. eight pair words, rank 0 (best) first,

@@ -7,7 +7,7 @@ Gb128, forms a 16-tap channel estimate per chain, ranks the measured TX/RX
 antenna weight vector (AWV) pairs by tap energy, steps the antenna schedule
 and streams the best pairs to the MAC. It is hardened as one flat block on
 ASAP7 with a 1.0 GHz core clock ``clk`` and a 100 MHz APB clock ``pclk``.
-``NCH`` is the number of receive chains, 2 in this build.
+``NCH`` is the number of receive chains, 3 in this build.
 
 This document describes how the block is built. What you see at its ports and
 registers is specified in Lambent-BRP interface, and this document refers to
@@ -65,8 +65,8 @@ The window and the pipeline behind it must both finish inside the subfield,
 so the last slot of a sweep completes without any later samples. The unit
 contract requires a slot's four tap words before its ``boundary``, which is
 set at the edge after the slot's last sample. From the pins to the tap store
-the pipeline is 15 cycles (ingest 2, correlator 8, pair combiner 3, tap
-writer 2). Count all of them as valid cycles for the worst case, because a
+the pipeline is 13 cycles (ingest 2, correlator 8, pair combiner 2, tap
+writer 1), and the margin below is worked out for 15. Count all of them as valid cycles for the worst case, because a
 gap in ``rx_valid`` stalls the gated part. The cycle that carries local sample
 ``526 + W`` lies ``56 - floor(W/2)`` valid cycles before the slot's last cycle
 when the subfield starts on lane 0, and ``57 - ceil(W/2)`` when it starts on
@@ -133,13 +133,13 @@ instantiated only through their wrappers (``brp_ram_*``, ``brp_clock_gate``,
    * - pair combiner
      - ``brp_pair``
      - chain
-     - 3 valid
+     - 2 valid
      - Delays Ga by 128 samples in the 64x64 regfile and adds Gb, giving
        exact 16-bit I/Q taps.
    * - tap writer
      - ``brp_tapwr``
      - chain
-     - 2
+     - 1 valid
      - Selects the 16-tap window and writes it as four 128-bit words.
    * - metric
      - ``brp_metric``
@@ -562,19 +562,20 @@ within 30 um of a tap. The placement and macro scripts find their objects by
 query.
 
 The final figures come from the trial run, which sets NCH before the outline
-is drawn.
+is drawn (runs/trial-nch.rst, flow of commit 2d1f3c5).
 
-======================================  ================  ==============
+======================================  ================  =====================
 Figure                                  Estimate          Trial run
-======================================  ================  ==============
-NCH                                     2 in this build   not yet run
-synthesized cells                       22,600            not yet run
-cell area after scan swap and taps      6,000 um^2        not yet run
-macro area                              3,569 um^2        not yet run
-core at 54%, 1.6:1                      170 x 106 um      not yet run
-west slices                             x = 0 to 75 um    not yet run
-placed cells after hold repair          30,000            not yet run
-======================================  ================  ==============
+======================================  ================  =====================
+NCH                                     2 or 3            3
+synthesized cells                       29,200 (NCH=3)    44,396
+cell area after scan swap and taps      7,700 um^2        8,317 um^2
+macro area                              5,310 um^2        5,310 um^2
+starting utilization                    54%               54.03%
+core at 54%, 1.6:1                      196 x 123 um      200.88 x 125.55 um
+die                                                       205.20 x 129.87 um
+cells after tree and hold repair        39,000            52,831
+======================================  ================  =====================
 
 Power grid
 ----------
@@ -647,7 +648,9 @@ third to the synthesized count.
 NCH is chosen by this rule. The first synthesis counts the cells, and a
 trial run through clock tree and hold repair gives the ratio of placed to
 synthesized cells. NCH is then set to the value whose placed count is nearest
-48,000, before the outline is drawn. By the estimate that is NCH=3. If no
+48,000, before the outline is drawn. By the estimate that is NCH=3, and the
+trial run confirms it: 38,340 cells at NCH=2 and 52,831 at NCH=3 after the
+trial tree and hold repair, against 48,000. If no
 value comes near, the planned size is corrected in this specification, and
 nothing is padded or cut to reach it.
 
