@@ -13,7 +13,7 @@ SDC := flow/constraints/brp_func.sdc flow/constraints/brp_shift.sdc flow/constra
 RUN := env OUT=$(OUT) NCH=$(NCH) THREADS=$(THREADS)
 OPENROAD := $(RUN) openroad -no_init -exit
 
-.PHONY: synth floorplan scan global place cts_trial check_floorplan early flow-ci function ci cases image FORCE
+.PHONY: synth floorplan scan global place cts_trial check_floorplan early flow-ci function fourstate ci cases image FORCE
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 scan: $(OUT)/3_scan.odb
@@ -75,8 +75,12 @@ early: $(OUT)/4_place.odb
 function:
 	signoff run signoff/brp.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/function
 
-# continuous integration: the function checks beside the flow through placement
-ci:
+# no unknown control output after reset, in Icarus
+fourstate:
+	tests/fourstate/run.sh
+
+# continuous integration: the four-state run, then the function checks beside the flow through placement
+ci: fourstate
 	$(MAKE) -j 2 function flow-ci
 
 # regenerate the testbench cases from the reference model
