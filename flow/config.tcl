@@ -94,6 +94,11 @@ set scan_pull_distance 40.0
 set place_density 0.50
 set setup_margin 0
 set hold_margin 5
+# Hold margin of the repair at global route. Detailed routing moved hold at FF by -1 ps at the median
+# and -4 ps at the 5% tail against the global route estimate (closure rebuild, 5_1_grt against
+# 5_route.spef), and at a margin of 5 ps 1,450 endpoints came out below the ECO's 8 ps. Of those,
+# 86 had 12 ps or more at global route, so this margin leaves the ECO about a tenth of the buffers.
+set grt_hold_margin 12
 
 # clock tree
 set cts_buffer BUFx12f_ASAP7_75t_L

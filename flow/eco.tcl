@@ -182,19 +182,45 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
 }
 
 # detailed route of the changed nets
-# If a pin still has no access point, reroute the nets of every cell within 2 um and then 5 um
-# of a changed cell, in its row and the rows beside it, and at last every signal net.
+# A pin of an unchanged cell can be left without an access point (DRT-1231) once a ripup in a later
+# iteration reaches its net. Reroute the nets of each cell named in such a stop, and run it again;
+# after the stated number of stops, route every signal net again on the kept guides.
 set drc_report $out_dir/5_eco.round$round.drc
-file delete -force $drc_report
+set route_log $out_dir/5_eco.round$round.droute.log
+set stop_limit [expr {[info exists ::env(ECO_STOP_LIMIT)] ? $::env(ECO_STOP_LIMIT) : 6}]
 set attempt 0
-while {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+set stopped_cells [dict create]
+while 1 {
+  file delete -force $drc_report
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
   incr attempt
-  if {$attempt <= 2} {
-    set distance [lindex {2 5} [expr {$attempt - 1}]]
-    set wider [neighbours $changed [expr {int($distance * $dbu)}] 1]
-    set rerouted [destroy_wires [dict values $wider]]
-    puts "eco: round $round, detailed route stopped ($message), rerouting the nets of [dict size $wider] cells within $distance um, $rerouted nets"
-  } elseif {$attempt == 3} {
+  set text [read [set channel [open $route_log]]]
+  close $channel
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  set cells {}
+  foreach {line pin} $pins {
+    set name [string map {\\ {}} [file dirname $pin]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: round $round, detailed route stopped ($message) on $pin, whose cell $name is not in the design"
+    }
+    dict set stopped_cells $name $inst
+    lappend cells $name
+  }
+  if {$message ne "DRT-1231" || [llength $cells] == 0} {
+    error "eco: round $round, detailed route stopped ($message) without a pin to reroute"
+  }
+  if {$attempt < $stop_limit} {
+    set rerouted_here [destroy_wires [dict values $stopped_cells]]
+    incr rerouted $rerouted_here
+    puts "eco: round $round, detailed route stopped ($message) on the pins of [join $cells {, }];\
+      rerouting the nets of [dict size $stopped_cells] such cells, $rerouted_here nets"
+  } elseif {$attempt == $stop_limit} {
     set all 0
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -203,11 +229,13 @@ while {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
       }
     }
     set rerouted $all
-    puts "eco: round $round, detailed route stopped ($message), routing every signal net again, $all nets"
+    puts "eco: round $round, detailed route stopped ($message) for the ${attempt}th time, routing every signal net again, $all nets"
   } else {
-    error "eco: round $round, detailed route stopped again ($message)"
+    error "eco: round $round, detailed route stopped again ($message) after every signal net was rerouted"
   }
 }
+file delete -force $route_log
+puts "eco: round $round, detailed route ended after $attempt stops on pins without access"
 
 # Count the violations from the router and from its report, and keep the database for a look when any is left.
 set violations [drt::detailed_route_num_drvs]

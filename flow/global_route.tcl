@@ -36,9 +36,9 @@ global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 report_stage 5_1_grt.repair_design
 
-# setup repair at the slow corner, then hold at both corners
+# setup repair at the slow corner, then hold at both corners, with the margin that detailed routing takes
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $grt_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
