@@ -204,7 +204,8 @@ while 1 {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
   set cells {}
   foreach {line pin} $pins {
-    set name [string map {\\ {}} [file dirname $pin]]
+    # The database keeps the escapes of the netlist's names, as the message prints them.
+    set name [file dirname $pin]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "eco: round $round, detailed route stopped ($message) on $pin, whose cell $name is not in the design"
