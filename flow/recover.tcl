@@ -235,23 +235,35 @@ proc limit_culprits {batch} {
   return $culprits
 }
 
-# Return the batch cells on failing hold paths, and the batch registers clocked from the same leaf nets as the failing endpoints.
+# Return the batch cells that can move a failing hold path: the cells on it, every other load of
+# its nets, whose input capacitance sets the net's delay, and the registers on the leaf clock nets of
+# its start and end, whose clock pins set those nets' delay. An RVT load can be lighter than its LVT
+# twin, so a swapped side load speeds the path, while no cell on the path itself is swapped.
 proc hold_culprits {batch corner limit} {
   global cell_inst
   set names [dict create]
   foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$limit - 0.001}] -group_path_count 200 -endpoint_path_count 1] {
+    set nets {}
     foreach point [get_property $path_end points] {
-      dict set names [owner [get_property $point pin]] 1
+      set pin [get_property $point pin]
+      dict set names [owner $pin] 1
+      if {![catch {get_nets -quiet -of_objects $pin} net]} {
+        lappend nets {*}$net
+      }
     }
-    set endpoint [get_cells -quiet -of_objects [get_property $path_end endpoint]]
-    if {$endpoint eq ""} {
-      continue
-    }
-    foreach pin [get_pins -of_objects $endpoint] {
-      if {[get_property $pin is_register_clock]} {
-        foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
-          dict set names [owner $other] 1
+    foreach end [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+      if {[catch {get_cells -quiet -of_objects $end} register] || $register eq ""} {
+        continue
+      }
+      foreach pin [get_pins -of_objects $register] {
+        if {[get_property $pin is_register_clock]} {
+          lappend nets {*}[get_nets -quiet -of_objects $pin]
         }
+      }
+    }
+    foreach net $nets {
+      foreach other [get_pins -quiet -of_objects $net] {
+        dict set names [owner $other] 1
       }
     }
   }
