@@ -249,8 +249,9 @@ the run that showed it and the run that covers the fix.
        grid): M7 straps at 5.4 um join every M6 crossing to M8, the M8
        and M9 mesh runs at 10.8 um with a pair along each edge, and the
        macro grid's M5 straps run at 1.08 um.
-     - Grid trials on the second pass's routed database, and the ``ir``
-       check of the closure run (runs/closure.rst)
+     - Grid trials on the second pass's routed database (runs/closure.rst),
+       and the ``ir`` check of the closure run: 1.34% on VDD and 1.36% on
+       VSS (runs/closure-run.rst)
    * - P2
      - The clock insertion delay had 8 ps of margin.
      - 341.9 ps at SS against 350 ps, set by the chain 1 regfiles behind
@@ -261,7 +262,8 @@ the run that showed it and the run that covers the fix.
        trunk drives only the gated taps, and the tree clusters up to 30
        sinks under a leaf buffer. Splitting the largest gates was tried
        and made it worse.
-     - ``make clock_report`` on the closure run (runs/closure.rst)
+     - ``make clock_report`` on the closure run: 331.4 ps at SS, skew
+       46.7 ps (runs/closure-run.rst)
    * - P3
      - The hold ECO did not reach its own margin.
      - After its reroute the ECO ended 3 to 9 ps short of its 8 ps margin,
@@ -269,8 +271,12 @@ the run that showed it and the run that covers the fix.
      - medium
      - The eco stage repeats extraction, repair and reroute until the
        margin holds on a fresh extraction or three rounds have run, and
-       writes each round to ``5_eco.rounds``.
-     - The eco stage of the closure run (runs/closure.rst)
+       writes each round to ``5_eco.rounds``. Hold is repaired to 12 ps at
+       global route, the shift that detailed routing takes, so the ECO
+       meets about 100 paths instead of 1,500, and a router stop on a pin
+       without access reroutes the nets of the cell that it names.
+     - The eco stage of the closure run: 8.05 ps at SS and 8.03 ps at FF
+       after three rounds, sign-off +8.0 ps (runs/closure-run.rst)
    * - P4
      - Timing-driven placement left an empty band across the west third.
      - Between the slices of chain 0 and chain 2, a band about 10 um tall
@@ -280,8 +286,8 @@ the run that showed it and the run that covers the fix.
      - The target density follows the cells' own share of the free core
        (50% for 46.6%) instead of 56%, so the surplus spreads over the
        core (specification, Floorplan).
-     - Placement trial on the second pass's netlist, and the placed
-       database of the closure run
+     - Placement trial on the second pass's netlist (runs/closure.rst),
+       and the closure run's picture (runs/closure-run.png)
    * - P5
      - Registers with a constant data input were left in the netlist.
      - 48 flops, bit 1 of every ``square_high`` and ``square_low`` in the
@@ -290,5 +296,6 @@ the run that showed it and the run that covers the fix.
      - Synthesis finds the flops whose D is constant while they are still
        generic and removes them. ``make const_regs`` lists any register
        with a constant D in a netlist and fails on one.
-     - ``make const_regs`` on the closure run's final netlist
-       (runs/constant-registers.rst)
+     - ``make const_regs`` on the closure run's final netlist: none of
+       13,565 registers (runs/constant-registers.rst,
+       runs/closure-run.rst)

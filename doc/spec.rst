@@ -746,22 +746,31 @@ in the modem top's grid down to the M9 pins is not part of this budget.
 Hold ECO
 --------
 
-Hold is repaired at 5 ps after the tree and after global route, on estimated
-wires. On the first pass the worst hold at FF then read -2.0 ps on this flow's
-own extraction and -6.0 ps at sign-off. The ECO stage (``flow/eco.tcl``)
-therefore works on the routed, extracted block. It repairs every hold path
-within 8 ps at SS and FF, places the new buffers with every other cell locked,
-reroutes the nets of the new and resized cells and of the cells beside them in
-their row, and fills the rows again. Rerouting only the changed nets left a
-neighbouring pin without an access point (DRT-1231) once about 200 buffers
-went in. New cells therefore keep one free site on each side, so that they
-take no pin access from the locked cells beside them. If the router still
-stops on a pin without an access point, the nets of every cell within 2 um
-and then 5 um of a changed cell, in its row and the rows beside it, are
-routed again, and only then every signal net. The incremental global route
-gets the layers and capacities of the global route stage. On the new grid
-the reroute still stalls (runs/closure.rst), so the ECO does not complete
-yet.
+Hold is repaired at 5 ps after the tree, on placement wires, and at 12 ps
+after global route, on its estimated wires. On the first pass the worst hold
+at FF read -2.0 ps on this flow's own extraction and -6.0 ps at sign-off, so
+the ECO stage (``flow/eco.tcl``) works on the routed, extracted block. It
+repairs every hold path within 8 ps at SS and FF, places the new buffers with
+every other cell locked, reroutes the nets of the new and resized cells and of
+the cells beside them in their row, and fills the rows again.
+
+The margin at global route follows from the shift that detailed routing
+takes. On the closure rebuild at a margin of 5 ps, hold at FF moved by -1 ps
+at the median and by -4 ps at the 5% tail from the global route estimate to
+the extraction, and 1,473 paths came out within the ECO's 8 ps. The ECO then
+added about 1,300 buffers, and its reroute on the new grid stalled at 361 to
+1,125 violations in every attempt (runs/closure.rst). Of the endpoints below
+8 ps after routing, all but 86 had less than 12 ps at global route, so the
+repair there now keeps 12 ps and the ECO is left about a tenth of the work.
+
+Rerouting only the changed nets left a neighbouring pin without an access
+point (DRT-1231) once about 200 buffers went in, so new cells keep one free
+site on each side and take no pin access from the locked cells beside them.
+The router can still stop on a pin of an unchanged cell whose net a later
+iteration rips up. The ECO then reroutes the nets of the cell that the
+message names and runs the router again, up to six times, and after that
+routes every signal net again on the kept guides. The incremental global
+route gets the layers and capacities of the global route stage.
 
 The repair ended 3 to 9 ps short of its margin once the new wires were
 routed, so the stage works in rounds (``flow/eco.sh``). Each round extracts

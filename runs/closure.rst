@@ -4,7 +4,8 @@ Closure
 The second full pass left static IR drop open (13.7% on VDD and 18.0% on VSS
 against 3%), with 8 ps of margin on the clock insertion delay and a hold ECO
 that ended short of its margin. This record covers the trials that decided
-the fixes and the full rebuild that closed the block.
+the fixes and the rebuilds that failed on the way; the run that passed
+sign-off has a record of its own (`closure run <closure-run.rst>`_).
 
 Power grid trials
 -----------------
@@ -179,3 +180,39 @@ did not change. The pin stops the router whatever the ECO changes around it,
 and a reroute started again in the session where the router stopped has
 stalled every time. Rerouting the stopped pin's own net first, and in a
 session of its own, is the next trial.
+
+The trial that followed (``ECO_ROUNDS=1``, 8 threads for the router) used
+the ECO of commit 11045cc on another copy of the same routed database. It
+added 1,291 cells, and the router stopped on the same pin in its third pass.
+The ECO then rerouted the five nets of that cell alone and ran the router
+again in the same session, which passed the pin and went on::
+
+    eco: round 1, detailed route stopped (DRT-1231) on the pins of chain\[2\].u_golay.b6_low_line\[1\]\[163\]$_DFF_P_; rerouting the nets of 1 such cells, 5 nets
+    eco: round 1, detailed route ended after 1 stops on pins without access
+    eco: round 1, 472 violations left by the router, 472 markers in build/brp/5_eco.round1.drc
+
+It stalled at 472 violations: 320 rechecks, 59 end-of-line keep-out, 45 metal
+spacing, 30 shorts, the rest on cuts, mostly on M1 and M2 at repair buffers
+of the global route stage (``net1801``, ``net2000``, ``net1755``) next to new
+hold buffers. Rerouting the named cell's nets is enough to pass a pin stop,
+but an ECO of some 1,300 buffers does not reroute clean on this grid.
+
+Hold at global route
+--------------------
+
+The routed database of the closure rebuild and its global route database
+were timed side by side (``report_checks -path_delay min`` per endpoint at
+SS and FF, the extraction of ``5_route`` against the global route estimate).
+Hold moved by -1.0 ps at the median at FF, with a 5% tail at -3.9 ps, and by
+-1.5 ps at SS (tail -6.4 ps). The worst path at SS, from the input ``trn_data[6]``,
+lost 27 ps: its wire read 12.1 fF extracted against 19.9 fF estimated, and
+the mean clock arrival that the input delay follows fell 7 ps more than the
+register's own. At FF 1,450 endpoints were below 8 ps after routing; at
+global route 772 of them had been below 8 ps, 1,364 below 12 ps and 1,428
+below 15 ps. With the repair at global route set to 12 ps, the ECO was
+expected to face about 90 endpoints, in place of 1,473.
+
+The run that followed, with 12 ps at global route, faced 96 paths in its
+first ECO round, added 89 buffers, routed them with no violation and no pin
+stop, and held the 8 ps margin after three rounds (`closure run
+<closure-run.rst>`_).

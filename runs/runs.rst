@@ -10,6 +10,15 @@ are blank until a run reaches global and detailed routing.
 ==========  =====  ============  ======  =======  =======  =========  ====  ======  ========================
 Run         NCH    Stage         WNS ps  TNS ps   Hold ps  Overflow   DRC   Cells   Record
 ==========  =====  ============  ======  =======  =======  =========  ====  ======  ========================
+run-c       3      sign-off      +9.4    0.0      +8.0     0          0     54,498  `run <closure-run.rst>`_
+run-c       3      recovery      +15.6   0.0      +8.0     0          0     54,498  `run <closure-run.rst>`_
+run-c       3      hold ECO      +15.9   0.0      +8.0     0          0     54,498  `run <closure-run.rst>`_
+run-c       3      detailed      0.0     0.0      n/a      0          0     54,405  `run <closure-run.rst>`_
+run-c       3      global route  -0.5    -0.5     9.0      0          n/a   54,405  `run <closure-run.rst>`_
+run-c       3      clock tree    0.0     0.0      2.8      n/a        n/a   50,330  `run <closure-run.rst>`_
+run-c       3      placement     0.0     0.0      n/a      n/a        n/a   43,396  `run <closure-run.rst>`_
+recover-b   3      recovery      +15.9   0.0      +8.0     0          0     54,498  `run <closure-run.rst>`_
+eco-pin     3      hold ECO      +23.5   0.0      -12.5    0          472   52,331  `closure <closure.rst>`_
 const       3      synthesis     n/a     n/a      n/a      n/a        n/a   44,099  `constant <constant-registers.rst>`_
 closure     3      hold ECO      +23.5   0.0      -12.5    0          1125  52,341  `closure <closure.rst>`_
 eco-layers  3      hold ECO      +23.5   0.0      -12.5    0          1103  52,331  `closure <closure.rst>`_
@@ -46,7 +55,14 @@ trial-2     2      CTS trial     -14.3   n/a      n/a      n/a        n/a   38,3
 trial-2     2      placement     0.0     0.0      n/a      n/a        n/a   32,427  `trial <trial-nch.rst>`_
 ==========  =====  ============  ======  =======  =======  =========  ====  ======  ========================
 
-Cells are standard cells without taps and fill. The closure rows come from
+Cells are standard cells without taps and fill. The run-c rows come from
+``make signoff`` on a clean clone of commit bb165a4, advanced to 11045cc
+before its ECO and to 8484902 for its recovery (runs/closure-run.rst); the
+sign-off row is the command's own, with hold the worst of SS and FF. The
+recover-b row is that run's first recovery at bb165a4, stopped at 8.9% RVT
+after 30 batches that went back whole. The eco-pin row is a trial of the ECO
+of commit 11045cc on a copy of the cb7c55b rebuild's routed database, which
+passed the router's pin stop and stalled at 472 violations. The closure rows come from
 ``make signoff`` on a clean clone of commit cb7c55b, which is carried on from
 the ECO at commit 427468f (runs/closure.rst). Its ECO row is the failed
 first round: setup and hold before the repair, on the flow's extraction, and
