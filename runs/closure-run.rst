@@ -191,5 +191,16 @@ the views within 0.0 ps of the block's at SS and FF.
 
 The run was recorded with ``--record`` into runs/signoff.csv. Its views
 (views/brp.lef, views/brp_SS.lib, views/brp_FF.lib) were then committed with
-``[[rebuilt]]`` entries, and ``signoff run --release`` was run on the same
-build (below).
+``[[rebuilt]]`` entries (commit dc80a6e), and ``signoff run signoff/brp.toml
+--release -j 12`` ran on the same build from the main checkout, where the
+locked limits lie beside the project. It ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  ir           2 of 2 items passed, 1081 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS brp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``frozen`` and ``levels`` have nothing to judge (no frozen layout, no
+hardened block inside), the kit has no antenna rules, and no ``[[fault]]``
+is listed in the configuration.
