@@ -10,6 +10,7 @@ are blank until a run reaches global and detailed routing.
 ==========  =====  ============  ======  =======  =======  =========  ====  ======  ========================
 Run         NCH    Stage         WNS ps  TNS ps   Hold ps  Overflow   DRC   Cells   Record
 ==========  =====  ============  ======  =======  =======  =========  ====  ======  ========================
+release     3      sign-off      +9.4    0.0      +8.0     0          0     54,498  `release <release-run.rst>`_
 run-c       3      sign-off      +9.4    0.0      +8.0     0          0     54,498  `run <closure-run.rst>`_
 run-c       3      recovery      +15.6   0.0      +8.0     0          0     54,498  `run <closure-run.rst>`_
 run-c       3      hold ECO      +15.9   0.0      +8.0     0          0     54,498  `run <closure-run.rst>`_
@@ -55,7 +56,7 @@ trial-2     2      CTS trial     -14.3   n/a      n/a      n/a        n/a   38,3
 trial-2     2      placement     0.0     0.0      n/a      n/a        n/a   32,427  `trial <trial-nch.rst>`_
 ==========  =====  ============  ======  =======  =======  =========  ====  ======  ========================
 
-Cells are standard cells without taps and fill. The run-c rows come from
+Cells are standard cells without taps and fill. The release row is ``make signoff`` on a clean clone of commit f71e127, the release run, whose figures equal run-c's (runs/release-run.rst). The run-c rows come from
 ``make signoff`` on a clean clone of commit bb165a4, advanced to 11045cc
 before its ECO and to 8484902 for its recovery (runs/closure-run.rst); the
 sign-off row is the command's own, with hold the worst of SS and FF. The
