@@ -7,6 +7,7 @@ NCH ?= 3
 THREADS ?= 4
 ROUTE_THREADS ?= 8
 DROUTE_THREADS ?= 12
+DROUTE_SEED ?=
 OUT := build/brp$(if $(filter 3,$(NCH)),,-nch$(NCH))
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -77,22 +78,22 @@ $(OUT)/stamps/cts: $(OUT)/4_place.odb flow/cts.tcl flow/rc.tcl $(SDC) $(FLOW_COM
 $(OUT)/5_cts.odb: $(OUT)/stamps/cts
 	$(OPENROAD) flow/cts.tcl | tee $(OUT)/logs/5_cts.log
 
-$(OUT)/stamps/grt: $(OUT)/5_cts.odb flow/global_route.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+$(OUT)/stamps/grt: $(OUT)/5_cts.odb flow/global_route.tcl flow/ports.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
 	$(call stamp,ROUTE_THREADS=$(ROUTE_THREADS))
 $(OUT)/5_1_grt.odb: $(OUT)/stamps/grt
 	$(RUN) THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/global_route.tcl | tee $(OUT)/logs/5_1_grt.log
 
 $(OUT)/stamps/route: $(OUT)/5_1_grt.odb flow/route.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
-	$(call stamp,DROUTE_THREADS=$(DROUTE_THREADS))
+	$(call stamp,DROUTE_THREADS=$(DROUTE_THREADS) DROUTE_SEED=$(DROUTE_SEED))
 $(OUT)/5_route.odb: $(OUT)/stamps/route
-	$(RUN) THREADS=$(DROUTE_THREADS) openroad -no_init -exit flow/route.tcl | tee $(OUT)/logs/5_route.log
+	$(RUN) THREADS=$(DROUTE_THREADS) DROUTE_SEED=$(DROUTE_SEED) openroad -no_init -exit flow/route.tcl | tee $(OUT)/logs/5_route.log
 
-$(OUT)/stamps/eco: $(OUT)/5_route.odb flow/eco.sh flow/extract.tcl flow/eco.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+$(OUT)/stamps/eco: $(OUT)/5_route.odb flow/eco.sh flow/extract.tcl flow/eco.tcl flow/ports.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
 	$(call stamp,DROUTE_THREADS=$(DROUTE_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 $(OUT)/5_eco.odb: $(OUT)/stamps/eco
 	$(RUN) DROUTE_THREADS=$(DROUTE_THREADS) flow/eco.sh
 
-$(OUT)/stamps/recover: $(OUT)/5_eco.odb flow/extract.tcl flow/recover.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+$(OUT)/stamps/recover: $(OUT)/5_eco.odb flow/extract.tcl flow/recover.tcl flow/ports.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(OUT)/5_recover.odb: $(OUT)/stamps/recover
 	$(RUN) DB=$(OUT)/5_eco.odb SPEF=$(OUT)/5_eco.spef openroad -no_init -exit flow/extract.tcl | tee $(OUT)/logs/5_recover.extract.log

@@ -782,6 +782,56 @@ only measures, and a margin that still fails is printed and left to sign-off
 to judge. ``5_eco.rounds`` lists each round's hold before and after, the
 paths within the margin, the cells added and changed and the nets rerouted.
 
+Port paths
+----------
+
+The Liberty view's arcs are the delays of the port paths: from an input
+port to its first registers or macros, and from the last registers to an
+output port, with the clock tree's arrival at those registers. A committed
+view must equal the one that a clean rebuild writes on any machine, within
+sign-off's ``rebuilt`` tolerance of 1% or 0.5 ps. The flow therefore settles
+the port paths before detailed routing and leaves them alone after it, so
+that the noise of routing moves an arc only by its wires.
+
+In release 1.0 that did not hold. Detailed routing moved the hold of the
+input port paths far more than that of the rest (release 1.0 build, 5_1_grt
+with its estimate against 5_route with its extraction, the 174 input data
+endpoints within 80 ps at FF): by +1.4 ps at the median, -15.4 ps at the 5%
+tail and -20.7 ps at worst at FF, and by up to -30.7 ps at SS. The worst,
+``trn_data[6]``, went from 18.5 ps to -2.2 ps at FF. Of its 20.7 ps, 12.6 ps
+came from the wire between the input buffer at the port and the register
+(estimated at 20.1 fF, extracted at 12.8 fF), 6.2 ps from the clock
+arrivals, since the port budget counts from a reference register whose
+arrival fell by 25.2 ps against 19.0 ps at the capture register, and the
+rest from the cells and the hold time. The ECO then mended port paths,
+and on another machine, whose routing gave other figures (-2.73 ps against
+-2.22 ps at FF on that path), it mended others, so that the arcs of
+``rx_data[18]`` in brp_SS.lib moved by 1.2 ps.
+
+So the hold repair at global route keeps 35 ps on the input port paths
+(``grt_port_hold_margin``), against 12 ps on the rest: the ECO's 8 ps, and
+27 ps, 30% over the worst shift measured, for the routing of another
+machine. The repair lowers each input's minimum delay by the difference for
+its run and sets it back after. ``scan_en``, which reaches every scan flop,
+keeps the common margin. Outputs need no margin of their own: their hold
+moved by -10.6 ps at worst and stood at 32.8 ps or more after routing.
+
+After routing, the ECO (``flow/eco.tcl``) stops with an error when a port
+path is within its 8 ps, rather than mend it, and marks the cells and nets
+of the port paths don't-touch for its repair. Its reroute of the cells
+beside each new buffer keeps the wires of clock nets, since a clock net
+routed again moves the arrival at its registers. Leakage recovery leaves
+the cells of the port paths in their flavour. On the release 1.0 build the
+port paths held 1,646 cells (1,056 buffers and 277 registers) and 1,568 nets
+that no other logic uses.
+
+Every stage's report from the floorplan on gives a fingerprint of its
+database (``flow/report.tcl``): a SHA-256 each of the cells with their
+masters and places, the pins, the power wires, the signal nets with their
+wires and vias, and the global route's guides. ``5_eco.rounds`` gives one
+for each repaired round. Two builds can be compared stage by stage with
+them, whatever the bytes of their databases.
+
 Vt plan
 -------
 
@@ -796,7 +846,8 @@ hold at SS and FF and counts slew and capacitance violations, and puts back
 the cells on any path that a batch breaks. Cells on the clock network
 (buffers, pads and clock gates) are never swapped, so insertion and skew keep
 their values, and neither are the cells on the leaves that hold the
-constraints' reference pins, whose arrival sets every port budget. SLVT cells
+constraints' reference pins, whose arrival sets every port budget, nor the
+cells of the port paths (section Port paths). SLVT cells
 stay as repair left them. Recovery stops at 60% RVT, well above the 30% that
 the specification requires, with taps, fill and decap left out of the count.
 

@@ -99,6 +99,14 @@ set hold_margin 5
 # 5_route.spef), and at a margin of 5 ps 1,450 endpoints came out below the ECO's 8 ps. Of those,
 # 86 had 12 ps or more at global route, so this margin leaves the ECO about a tenth of the buffers.
 set grt_hold_margin 12
+# Hold margin of the input port paths at global route, and the inputs left out of it. Detailed routing
+# moved the hold of input port paths by up to -20.7 ps at FF (-15.4 ps at the 5% tail) against the global
+# route estimate (release 1.0 build, 5_1_grt against 5_route.spef), mostly in the clock arrivals of the
+# reference register and the capture register and in the long wires from the ports. The ECO's 8 ps plus
+# that shift, with a third more for another machine's routing, gives 35 ps (doc/spec.rst, Port paths).
+# scan_en reaches every scan flop, so it keeps the common margin.
+set grt_port_hold_margin 35
+set port_margin_skip {scan_en}
 
 # clock tree
 set cts_buffer BUFx12f_ASAP7_75t_L

@@ -92,5 +92,9 @@ margin=${last[1]}
   else
     echo "result: margin of $margin ps not reached after $repairs repair rounds (limit $rounds), hold WNS ${last[2]} ps at SS and ${last[3]} ps at FF, ${last[5]} paths within the margin, setup WNS ${last[4]} ps at SS"
   fi
+  for ((i = 1; i <= repairs; i++)); do
+    [ -f "$out/5_eco.round$i.fingerprint" ] || fail "round $i wrote no fingerprint"
+    echo "fingerprint of $(cat "$out/5_eco.round$i.fingerprint")"
+  done
 } > "$out/5_eco.rounds"
 sed "s/^/eco: /" "$out/5_eco.rounds"

@@ -1,6 +1,7 @@
 # Hold ECO on the routed database
 source flow/open.tcl
 source flow/report.tcl
+source flow/ports.tcl
 set out_dir $::env(OUT)
 set round $::env(ECO_ROUND)
 
@@ -41,6 +42,20 @@ foreach corner {slow fast} {
   }
 }
 puts "eco: round $round, $below hold endpoint paths within $eco_hold_margin ps over both corners"
+
+# The port paths were settled before detailed routing with a margin of their own (doc/spec.rst, Port
+# paths). Stop when one is within this margin, since mending it here would make the Liberty view follow
+# this routing, and keep the repair off their cells and nets.
+set port_cells [port_path_cells]
+set port_nets [port_path_nets $port_cells]
+set port_hold_slow [port_hold_slack slow]
+set port_hold_fast [port_hold_slack fast]
+puts [format "eco: round %d, %d cells and %d nets on port paths, their hold WNS %.2f ps at SS and %.2f ps at FF" \
+  $round [llength $port_cells] [llength $port_nets] $port_hold_slow $port_hold_fast]
+if {min($port_hold_slow, $port_hold_fast) < $eco_hold_margin} {
+  error [format "eco: round %d, a port path holds %.2f ps, within the margin of %.1f ps; raise grt_port_hold_margin" \
+    $round [expr {min($port_hold_slow, $port_hold_fast)}] $eco_hold_margin]
+}
 
 # Write the round's figures for flow/eco.sh, one line.
 proc write_summary {status added changed nets violations} {
@@ -91,7 +106,9 @@ foreach {layers adjustment} $grt_adjustments {
 }
 
 global_route -start_incremental
+set_port_paths_dont_touch $port_cells $port_nets 1
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+set_port_paths_dont_touch $port_cells $port_nets 0
 
 # Keep a site free on each side of every new cell, so that it does not take the pin access of
 # the locked cells beside it. Abutting hold buffers left pins without an access point (DRT-1231),
@@ -112,7 +129,7 @@ foreach inst $locked {
   }
 }
 
-# Reroute the nets of every changed cell and of the cells that abut it in its row.
+# Reroute the nets of every changed cell and of the cells that abut it in its row, clock nets aside.
 # A pin beside a new cell can lose its access point when its old wire is kept (DRT-1231).
 set changed {}
 set added 0
@@ -154,12 +171,14 @@ proc neighbours {changed reach rows_beside} {
   return $found
 }
 set touched [neighbours $changed [expr {int(0.5 * $dbu)}] 0]
-proc destroy_wires {insts} {
+# With keep_clock, clock nets keep their wires, since a clock net routed again moves the arrival at
+# its registers, port registers among them.
+proc destroy_wires {insts {keep_clock 0}} {
   set nets [dict create]
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+      if {$net ne "NULL" && ![$net isSpecial] && !($keep_clock && [$net getSigType] eq "CLOCK")} {
         dict set nets [$net getName] $net
       }
     }
@@ -172,7 +191,7 @@ proc destroy_wires {insts} {
   }
   return [dict size $nets]
 }
-set rerouted [destroy_wires [dict values $touched]]
+set rerouted [destroy_wires [dict values $touched] 1]
 puts "eco: round $round, $added cells added, [llength $changed] new or changed, [dict size $touched] with their neighbours, $rerouted nets to reroute"
 set congestion_report $out_dir/5_eco.round$round.congestion
 file delete -force $congestion_report
@@ -263,4 +282,8 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# fingerprint of the round's database, for the rounds table
+set stream [open $out_dir/5_eco.round$round.fingerprint w]
+puts $stream "round $round: [db_fingerprint]"
+close $stream
 write_db $out_dir/5_eco.round$round.odb

@@ -1,6 +1,7 @@
 # Global routing and repair
 source flow/open.tcl
 source flow/report.tcl
+source flow/ports.tcl
 set out_dir $::env(OUT)
 
 read_db $out_dir/5_cts.odb
@@ -38,7 +39,12 @@ report_stage 5_1_grt.repair_design
 
 # setup repair at the slow corner, then hold at both corners, with the margin that detailed routing takes
 repair_timing -setup -setup_margin $setup_margin
+# The input port paths take a larger margin (grt_port_hold_margin): each input's minimum delay is
+# lowered by the difference for the repair, and set back after it (doc/spec.rst, Port paths).
+set input_delays [input_min_delays]
+shift_input_min_delays $input_delays [expr {$grt_port_hold_margin - $grt_hold_margin}]
 repair_timing -hold -hold_margin $grt_hold_margin
+shift_input_min_delays $input_delays 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
@@ -53,5 +59,8 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_stage 5_1_grt
 report_worst_slack -min > $out_dir/5_1_grt.hold
+set stream [open $out_dir/5_1_grt.hold a]
+puts $stream [format "port paths: hold WNS %.2f ps at SS and %.2f ps at FF" [port_hold_slack slow] [port_hold_slack fast]]
+close $stream
 report_checks -path_delay min -group_path_count 10 -format end >> $out_dir/5_1_grt.hold
 write_db $out_dir/5_1_grt.odb

@@ -1,6 +1,7 @@
 # Leakage recovery
 source flow/open.tcl
 source flow/report.tcl
+source flow/ports.tcl
 set out_dir $::env(OUT)
 set stage_start [clock seconds]
 
@@ -143,6 +144,12 @@ foreach arrival {clk_arrival pclk_arrival} {
   }
 }
 
+# Keep the cells on port paths, whose delays make the Liberty view's arcs (doc/spec.rst, Port paths).
+set port_kept [dict create]
+foreach name [port_path_cells] {
+  dict set port_kept $name 1
+}
+
 # Collect LVT cells that have an RVT twin and no pin on the clock network other than a register's clock input.
 set db [ord::get_db]
 set candidates 0
@@ -156,7 +163,7 @@ foreach inst [get_cells *] {
     continue
   }
   set db_inst [sta::sta_to_db_inst $inst]
-  if {[$db_inst isDoNotTouch] || [[$db_inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} {
+  if {[$db_inst isDoNotTouch] || [dict exists $port_kept [$db_inst getName]] || [[$db_inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   }
   if {![info exists twin($base)]} {
@@ -197,7 +204,7 @@ foreach inst [get_cells *] {
   incr candidates
 }
 set rvt_goal [expr {int(ceil($rvt_target / 100.0 * [dict get $counts_before total])) - [dict get $counts_before R]}]
-puts "recover: $candidates LVT cells can take RVT, [dict size $kept] kept for the reference pins, goal $rvt_goal swaps, at [expr {[clock seconds] - $stage_start}] s"
+puts "recover: $candidates LVT cells can take RVT, [dict size $kept] kept for the reference pins and [dict size $port_kept] on port paths, goal $rvt_goal swaps, at [expr {[clock seconds] - $stage_start}] s"
 
 proc swap {indices flavour} {
   global cell_inst cell_base twin

@@ -1,6 +1,46 @@
 # Stage reports
 
-# Write cells, area, utilization and slow-corner slack of the open design to OUT/NAME.rpt.
+# Fingerprint of the open database's content, as the first 16 hex digits of a SHA-256 for each part:
+# cells (every instance's name, master, place, orientation and status, fill included), pins (the ports
+# and their shapes), power (the supply nets and their wires), nets (every signal net's connections,
+# and after detailed routing its wires and vias), and guides (the global route's guides, where the
+# database holds them). Two databases with equal parts are equal in content, whatever their bytes.
+# The parts come from a DEF written beside the stage's results and deleted after.
+proc db_fingerprint {} {
+  set block [ord::get_db_block]
+  set def [file join $::out_dir fingerprint.[pid].def]
+  write_def $def
+  set parts {}
+  foreach {section key} {COMPONENTS cells PINS pins SPECIALNETS power NETS nets} {
+    set lines [exec grep -c "^END $section\$" $def]
+    if {$lines != 1} {
+      error "db_fingerprint: $lines END $section lines in $def"
+    }
+    set digest [exec sh -c "sed -n '/^$section /,/^END $section\$/p' '$def' | sha256sum"]
+    lappend parts "$key [string range $digest 0 15]"
+  }
+  # guides, net by net in name order
+  set stream [open $def w]
+  set guides 0
+  foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      puts $stream "[$net getName] [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      incr guides
+    }
+  }
+  close $stream
+  if {$guides > 0} {
+    lappend parts "guides [string range [exec sha256sum $def] 0 15]"
+  } else {
+    lappend parts "guides none"
+  }
+  file delete $def
+  return [join $parts ", "]
+}
+
+# Write cells, area, utilization and slow-corner slack of the open design to OUT/NAME.rpt,
+# and for a stage's result (a name without a dot) the fingerprint of its database.
 proc report_stage {name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -49,6 +89,9 @@ proc report_stage {name} {
     set tns [sta::total_negative_slack_scene_cmd $scene max]
     lappend lines [format "setup WNS (SS) %.1f ps" [sta::time_sta_ui [expr {min(0.0, $wns)}]]]
     lappend lines [format "setup TNS (SS) %.1f ps" [sta::time_sta_ui $tns]]
+  }
+  if {[string first . $name] < 0} {
+    lappend lines "fingerprint    [db_fingerprint]"
   }
   set file [open $::out_dir/$name.rpt w]
   foreach line $lines {

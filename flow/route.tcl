@@ -13,7 +13,14 @@ set_dont_use $dont_use_cells
 # detailed route
 set drc_report $out_dir/5_route.drc
 file delete -force $drc_report
-detailed_route -output_drc $drc_report -verbose 1
+# DROUTE_SEED, when set, seeds the router's ordering, so that the same netlist and constraints can be
+# routed a second time and the views of both compared (doc/spec.rst, Port paths).
+set seed_args {}
+if {[info exists ::env(DROUTE_SEED)] && $::env(DROUTE_SEED) ne ""} {
+  set seed_args [list -or_seed $::env(DROUTE_SEED)]
+  puts "route: router seed $::env(DROUTE_SEED)"
+}
+detailed_route -output_drc $drc_report -verbose 1 {*}$seed_args
 
 # Read the violations left after the last iteration, from the router and from its report.
 set violations [drt::detailed_route_num_drvs]
