@@ -816,6 +816,12 @@ its run and sets it back after. ``scan_en``, which reaches every scan flop,
 keeps the common margin. Outputs need no margin of their own: their hold
 moved by -10.6 ps at worst and stood at 32.8 ps or more after routing.
 
+The repair reaches 35 ps on its own estimate. Once its buffers are routed
+globally the port paths read 29.7 ps at FF, and after detailed routing
+17.9 ps (release run of 1.0.1, runs/release-1.0.1-run.rst), 9.9 ps clear of
+the ECO's margin. A second detailed routing of the same global route read
+18.6 ps.
+
 After routing, the ECO (``flow/eco.tcl``) stops with an error when a port
 path is within its 8 ps, rather than mend it, and marks the cells and nets
 of the port paths don't-touch for its repair. Its reroute of the cells
@@ -823,7 +829,8 @@ beside each new buffer keeps the wires of clock nets, since a clock net
 routed again moves the arrival at its registers. Leakage recovery leaves
 the cells of the port paths in their flavour. On the release 1.0 build the
 port paths held 1,646 cells (1,056 buffers and 277 registers) and 1,568 nets
-that no other logic uses.
+that no other logic uses, and on the release run of 1.0.1 2,017 cells and
+1,939 nets.
 
 Every stage's report from the floorplan on gives a fingerprint of its
 database (``flow/report.tcl``): a SHA-256 each of the cells with their
@@ -831,6 +838,10 @@ masters and places, the pins, the power wires, the signal nets with their
 wires and vias, and the global route's guides. ``5_eco.rounds`` gives one
 for each repaired round. Two builds can be compared stage by stage with
 them, whatever the bytes of their databases.
+
+``make route DROUTE_SEED=N`` routes the same global route a second time in
+another order (``-or_seed N -or_k 1``), for a check that the views do not
+follow the routing. The seed without ``-or_k`` left every wire in place.
 
 Vt plan
 -------

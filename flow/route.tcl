@@ -13,11 +13,12 @@ set_dont_use $dont_use_cells
 # detailed route
 set drc_report $out_dir/5_route.drc
 file delete -force $drc_report
-# DROUTE_SEED, when set, seeds the router's ordering, so that the same netlist and constraints can be
-# routed a second time and the views of both compared (doc/spec.rst, Port paths).
+# DROUTE_SEED, when set, reorders the router's work from that seed, so that the same netlist and
+# constraints can be routed a second time and the views of both compared (doc/spec.rst, Port paths).
+# The seed alone left every wire where it was; with -or_k 1 the routing differs.
 set seed_args {}
 if {[info exists ::env(DROUTE_SEED)] && $::env(DROUTE_SEED) ne ""} {
-  set seed_args [list -or_seed $::env(DROUTE_SEED)]
+  set seed_args [list -or_seed $::env(DROUTE_SEED) -or_k 1]
   puts "route: router seed $::env(DROUTE_SEED)"
 }
 detailed_route -output_drc $drc_report -verbose 1 {*}$seed_args

@@ -85,3 +85,16 @@ scheme = "qualified"
 from = ["u_regs.commit_buffer", "u_regs.table_read_slot"]
 to = ["u_cdc.core_config", "u_cdc.table_slot"]
 reason = "APB-side commit buffer and slot register, stable while a commit or table read is pending; the core copies them on the synchronized request"
+
+# hand-off views, committed from make views and held to the ones just built
+[[rebuilt]]
+committed = "views/brp.lef"
+built = "build/brp/views/brp.lef"
+
+[[rebuilt]]
+committed = "views/brp_SS.lib"
+built = "build/brp/views/brp_SS.lib"
+
+[[rebuilt]]
+committed = "views/brp_FF.lib"
+built = "build/brp/views/brp_FF.lib"
