@@ -843,6 +843,15 @@ them, whatever the bytes of their databases.
 another order (``-or_seed N -or_k 1``), for a check that the views do not
 follow the routing. The seed without ``-or_k`` left every wire in place.
 
+That check fails. A second routing moved the clock arrival at the port
+registers by about 3 ps at SS, and with it each input's setup and hold
+constraints and each output's clock-to-output delay, by up to 6.3 ps at SS
+(runs/port-paths-run.rst). The clock nets are routed with all others, and
+the short nets of the delay chains between the trunk and the taps
+(``clk_pad_*``) changed their capacitance by up to half. So the flow keeps
+the ECO and recovery off the port paths, but the views still follow the
+routing of the clock tree.
+
 Vt plan
 -------
 
