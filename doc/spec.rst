@@ -846,11 +846,12 @@ follow the routing. The seed without ``-or_k`` left every wire in place.
 That check fails. A second routing moved the clock arrival at the port
 registers by about 3 ps at SS, and with it each input's setup and hold
 constraints and each output's clock-to-output delay, by up to 6.3 ps at SS
-(runs/port-paths-run.rst). The clock nets are routed with all others, and
-the short nets of the delay chains between the trunk and the taps
-(``clk_pad_*``) changed their capacitance by up to half. So the flow keeps
-the ECO and recovery off the port paths, but the views still follow the
-routing of the clock tree.
+(runs/port-paths-run.rst). The clock nets are routed with all others. On
+the way to ``u_ingest.rx_data_pin[26]``, 1.7 ps of its 2.5 ps came in one
+stage of the trunk, from ``clk_trunk_2`` to ``clk_trunk_free_3``, whose
+net kept its capacitance within 0.1 fF, so the trunk's wire resistance
+moved. So the flow keeps the ECO and recovery off the port paths, but the
+views still follow the routing of the clock tree, its trunk first.
 
 Vt plan
 -------

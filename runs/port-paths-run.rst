@@ -158,7 +158,17 @@ Register clock pin, SS late arrival    this run  second
 ``u_ingest.trn_data_pin[10]``          302.98    305.87
 =====================================  ========  ========
 
-Each input's setup and hold constraints moved together by 3 to 5 ps. The
+Each input's setup and hold constraints moved together by 3 to 5 ps. Along
+the capture clock of ``u_ingest.rx_data_pin[26]`` at SS the arrival moved by
+2.5 ps, 1.7 ps of it in one trunk stage::
+
+    this run:  10.67   34.25 1090.00 ^ clk_trunk_2/Y (BUFx24_ASAP7_75t_SL)
+               15.46   32.59 1122.59 ^ clk_trunk_free_3/Y (BUFx24_ASAP7_75t_SL)
+    second:    10.72   34.56 1090.30 ^ clk_trunk_2/Y (BUFx24_ASAP7_75t_SL)
+               15.45   34.25 1124.55 ^ clk_trunk_free_3/Y (BUFx24_ASAP7_75t_SL)
+
+The net between them kept its capacitance within 0.1 fF, so its wire
+resistance moved: the trunk's long wires are routed like any other net. The
 fix of doc/spec.rst (Port paths) takes the ECO and recovery off the port
 paths, and the ECO's reroute off the clock wires, but not the detailed
 routing of the clock tree itself. A machine whose routing differs as much
