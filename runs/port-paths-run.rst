@@ -177,6 +177,14 @@ release 1.0 on another machine differed far less (its wire length 5 um
 apart, one arc over the tolerance), but that is not shown to hold for
 another machine.
 
+A trial routed the clock nets alone from the same global route, with the
+signal nets' guides cleared, once in the default order and once with
+``-or_seed 1 -or_k 1``. The first iteration left 1,699 against 1,678
+violations, and the two clock routings came out different (nets
+ced8650d1f6eb565 against af9272b05255847c), so routing the clock first does
+not by itself make its wires independent of the order. Drawing the trunk's
+wires in the flow, before the router runs, was not tried.
+
 Not run
 -------
 
