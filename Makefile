@@ -63,7 +63,7 @@ $(OUT)/stamps/global: $(OUT)/3_scan.odb $(OUT)/1_synth.sync flow/global_place.tc
 $(OUT)/4_1_global.odb: $(OUT)/stamps/global
 	$(OPENROAD) flow/global_place.tcl | tee $(OUT)/logs/4_1_global.log
 
-$(OUT)/stamps/place: $(OUT)/4_1_global.odb flow/place.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+$(OUT)/stamps/place: $(OUT)/4_1_global.odb flow/place.tcl flow/ports.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(OUT)/4_place.odb: $(OUT)/stamps/place
 	$(OPENROAD) flow/place.tcl | tee $(OUT)/logs/4_place.log
@@ -73,7 +73,7 @@ $(OUT)/stamps/cts_trial: $(OUT)/4_place.odb flow/cts_trial.tcl flow/rc.tcl $(SDC
 $(OUT)/5_cts_trial.odb: $(OUT)/stamps/cts_trial
 	$(OPENROAD) flow/cts_trial.tcl | tee $(OUT)/logs/5_cts_trial.log
 
-$(OUT)/stamps/cts: $(OUT)/4_place.odb flow/cts.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+$(OUT)/stamps/cts: $(OUT)/4_place.odb flow/cts.tcl flow/ports.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(OUT)/5_cts.odb: $(OUT)/stamps/cts
 	$(OPENROAD) flow/cts.tcl | tee $(OUT)/logs/5_cts.log

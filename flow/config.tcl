@@ -26,7 +26,8 @@ set abc_driver_cell BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
-set port_buffer {BUFx2_ASAP7_75t_L A Y}
+# Port buffer: BUFx4 has BUFx2's input capacitance and half its delay per fF of load (doc/spec.rst, Port paths).
+set port_buffer {BUFx4_ASAP7_75t_L A Y}
 
 # cells kept out of mapping and repair
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFHQNx2* DFFHQNx3* DFFASRHQNx1* DHL* DLL* *_ASAP7_75t_R}
@@ -107,6 +108,21 @@ set grt_hold_margin 12
 # scan_en reaches every scan flop, so it keeps the common margin.
 set grt_port_hold_margin 35
 set port_margin_skip {scan_en}
+# Largest gap from a port's pin to its buffer. A buffer on the free site nearest its pin stands at most 3 um
+# from it, but where a macro fills the rows in front of the pins (the west edge's regfile, the south edge's
+# table) the buffers go beside the macro, up to 11 um away. A buffer within 3 um of its pin kept the pin's
+# capacitance in 26 of 29 inputs and 98 of 109 outputs of two routings (held-net run's second routing),
+# against 2 of 28 at 8 to 12 um (doc/spec.rst, Port paths).
+set port_buffer_distance 12.0
+# Hold buffer of the repairs after the tree and at global route. BUFx4 gives 25 to 29 ps at SS and 1.5 to
+# 1.6 ps more for each fF of load; BUFx2 gives 19 to 21 ps and 2.6 to 2.9 ps. For the same hold delay a chain
+# of BUFx4 follows the capacitance of its wires by less than half as much, for 7% more area (doc/spec.rst, Port paths).
+set hold_buffer BUFx4_ASAP7_75t_L
+# Width of the band along the die's edges whose nets detailed routing takes in the held pass: the port
+# buffers stand in it, and so do the neighbours whose coupling sets the pins' capacitance. A port whose
+# buffer stands farther in adds the box from its pin to its buffer, widened by held_margin.
+set held_band 5.0
+set held_margin 2.0
 
 # clock tree
 set cts_buffer BUFx12f_ASAP7_75t_L

@@ -1,6 +1,7 @@
 # Clock tree
 source flow/open.tcl
 source flow/report.tcl
+source flow/ports.tcl
 set out_dir $::env(OUT)
 
 read_db $out_dir/4_place.odb
@@ -505,9 +506,10 @@ report_clock_skew > $out_dir/5_cts.skew
 
 # Repair after the tree: setup, then hold at both corners.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with $hold_buffer $hold_margin
 detailed_placement
 check_placement -verbose
+check_port_buffers $port_buffer_distance
 optimize_mirroring
 estimate_parasitics -placement
 report_stage 5_cts

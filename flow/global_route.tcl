@@ -43,7 +43,7 @@ repair_timing -setup -setup_margin $setup_margin
 # lowered by the difference for the repair, and set back after it (doc/spec.rst, Port paths).
 set input_delays [input_min_delays]
 shift_input_min_delays $input_delays [expr {$grt_port_hold_margin - $grt_hold_margin}]
-repair_timing -hold -hold_margin $grt_hold_margin
+repair_hold_with $hold_buffer $grt_hold_margin
 shift_input_min_delays $input_delays 0
 global_route -start_incremental
 detailed_placement
@@ -52,6 +52,7 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   error "route: incremental global route left congestion, see $congestion_report"
 }
 check_placement -verbose
+check_port_buffers $port_buffer_distance
 
 # ASAP7's technology LEF has no antenna rules, so no antenna repair runs.
 

@@ -1,6 +1,7 @@
 # Placement repair and legalization
 source flow/open.tcl
 source flow/report.tcl
+source flow/ports.tcl
 set out_dir $::env(OUT)
 
 read_db $out_dir/4_1_global.odb
@@ -14,6 +15,8 @@ report_stage 4_2_stitched
 # Buffer every port but the clocks, so that no port meets logic directly: without it, one input
 # drove 66 loads, the resets entered their synchronizers and the scan outputs left their flops.
 buffer_ports -inputs -outputs -buffer_cell [lindex $port_buffer 0]
+# Put each port buffer at the core's edge beside its pin, its net to the pin don't-touch (doc/spec.rst, Port paths).
+puts "place: [place_port_buffers] port buffers moved beside their pins"
 
 # electrical repair
 repair_design
@@ -28,6 +31,7 @@ report_stage 4_place.repair_timing
 # legalize
 detailed_placement
 check_placement -verbose
+check_port_buffers $port_buffer_distance
 optimize_mirroring
 estimate_parasitics -placement
 report_stage 4_place

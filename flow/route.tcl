@@ -10,8 +10,9 @@ read_sdc flow/constraints/brp_func.sdc
 source flow/rc.tcl
 set_dont_use $dont_use_cells
 
-# Held nets: every clock net and every net that only port paths use. Their delays make the clock arrivals
-# at the port registers and the port paths, and so the Liberty view's arcs (doc/spec.rst, Port paths).
+# Held nets: every clock net, every net that only port paths use, and every other net that enters the band along
+# the die's edges. The first two make the clock arrivals at the port registers and the port paths' delays, and
+# so the Liberty view's arcs; the band's nets make the coupling of the pins' nets (doc/spec.rst, Port paths).
 # They are routed first, in a pass of their own with the other nets' guides set aside, so that their
 # wires do not follow the order in which the router meets the other nets.
 source flow/ports.tcl
@@ -26,6 +27,65 @@ set clock_nets [dict size $held]
 foreach name [port_path_nets [port_path_cells]] {
   dict set held $name 1
 }
+set port_nets [expr {[dict size $held] - $clock_nets}]
+# Every net with a guide in the band along the die's edges (held_band), or in the box from a port's pin to its
+# buffer, widened by held_margin, where that box reaches past the band. The port buffers stand there, and these
+# nets' wires make the coupling of the pins' nets, and so the pins' capacitance in the Liberty view.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set band [expr {round($held_band * $dbu)}]
+set margin [expr {round($held_margin * $dbu)}]
+set inner_x0 [expr {[$die xMin] + $band}]
+set inner_y0 [expr {[$die yMin] + $band}]
+set inner_x1 [expr {[$die xMax] - $band}]
+set inner_y1 [expr {[$die yMax] - $band}]
+set boxes {}
+set reach 0
+foreach entry [check_port_buffers $port_buffer_distance] {
+  lassign [lindex $entry 2] x0 y0 x1 y1
+  set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  lassign $box x0 y0 x1 y1
+  if {$x1 > $inner_x0 && $x0 < $inner_x1 && $y1 > $inner_y0 && $y0 < $inner_y1} {
+    lappend boxes $box
+    set reach [expr {max($reach, $x1 - [$die xMin], [$die xMax] - $x0, $y1 - [$die yMin], [$die yMax] - $y0)}]
+  }
+}
+set near_x0 [expr {[$die xMin] + $reach}]
+set near_y0 [expr {[$die yMin] + $reach}]
+set near_x1 [expr {[$die xMax] - $reach}]
+set near_y1 [expr {[$die yMax] - $reach}]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $held [$net getName]]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    set guide_box [$guide getBox]
+    set gx0 [$guide_box xMin]
+    set gy0 [$guide_box yMin]
+    set gx1 [$guide_box xMax]
+    set gy1 [$guide_box yMax]
+    if {$gx0 < $inner_x0 || $gy0 < $inner_y0 || $gx1 > $inner_x1 || $gy1 > $inner_y1} {
+      dict set held [$net getName] 1
+      break
+    }
+    if {$gx0 >= $near_x0 && $gy0 >= $near_y0 && $gx1 <= $near_x1 && $gy1 <= $near_y1} {
+      continue
+    }
+    set inside 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$gx0 < $x1 && $gx1 > $x0 && $gy0 < $y1 && $gy1 > $y0} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} {
+      dict set held [$net getName] 1
+      break
+    }
+  }
+}
+set band_nets [expr {[dict size $held] - $clock_nets - $port_nets}]
 set held_names [dict keys $held]
 set parked {}
 set parked_guides 0
@@ -44,7 +104,7 @@ foreach net [$block getNets] {
     $net clearGuides
   }
 }
-puts "route: held pass over [llength $held_names] nets ($clock_nets clock, [expr {[llength $held_names] - $clock_nets}] on port paths only),\
+puts "route: held pass over [llength $held_names] nets ($clock_nets clock, $port_nets on port paths only, $band_nets others in the edge band and [llength $boxes] port boxes past it),\
   guides of [expr {[llength $parked] / 2}] other nets set aside ($parked_guides guides)"
 set held_drc $out_dir/5_route.held.drc
 file delete -force $held_drc
