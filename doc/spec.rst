@@ -892,6 +892,84 @@ each, and the data path moved by 0.76 ps. So the views follow the routing
 of the held nets' neighbours as well, and the flow does not yet meet
 ``rebuilt``'s tolerance against a second routing.
 
+Port buffers and hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two routings of the held-net run show where the views follow the
+routing. An input pin's capacitance in the Liberty view is that of its net
+up to the first cell; it kept its value where that cell stood close to the
+pin, and lost it where it stood farther in (distance from the pin's centre
+to the cell's origin in the first routing; a pin counts as moved where its
+capacitance differs by more than ``rebuilt``'s 1%):
+
+===================  =====  =====  =====  ==============
+Distance             Pins   Equal  Moved  Largest change
+===================  =====  =====  =====  ==============
+inputs, 0 to 3 um    29     26     0      0.87%
+inputs, 3 to 5 um    76     62     4      2.13%
+inputs, 5 to 8 um    20     8      3      3.62%
+inputs, 8 to 12 um   28     2      8      9.29%
+inputs, over 12 um   5      0      1      1.09%
+outputs, 0 to 3 um   109    98     1      8.09%
+outputs, 3 to 5 um   6      6      0      0%
+===================  =====  =====  =====  ==============
+
+The first cell was often not the port buffer: the hold repair had put its
+buffers on the port's own net, ahead of it. On ``trn_data[11]`` the port
+reached five hold buffers before its input buffer, and two more followed.
+Where the nets' own wires were equal, the changes came from coupling to
+nets routed elsewhere the second time: ``pwdata[10]`` lost 0.05 fF on the
+stub beside its buffer, and the one output that moved, ``prdata[23]``
+(0.34 fF), lost a coupling of 0.039 fF to one net beside its buffer's output
+pin.
+
+The port arcs moved by the same coupling along the hold buffers' chains,
+0.1 to 0.2 ps at each of the six stages of ``paddr[3]``. A buffer's delay
+follows its load by the drive's resistance, so a stronger hold buffer
+follows the same coupling by less. From the kit's tables at SS, LVT, an
+input slew of 10 ps and a load of 1 fF:
+
+=========  ===========  =============  ===========  ==============
+Cell       Area         Delay, ps      ps per fF    Delay / per fF
+=========  ===========  =============  ===========  ==============
+BUFx2      0.0729 um^2  19.3, 21.3     2.92, 2.59   6.6, 8.2 fF
+BUFx3      0.0875 um^2  17.4, 19.4     2.07, 1.87   8.4, 10.4 fF
+BUFx4      0.1021 um^2  24.6, 28.6     1.63, 1.51   15.1, 19.0 fF
+HB4xp67    0.1021 um^2  59.6, 76.9     12.4, 12.1   4.8, 6.3 fF
+=========  ===========  =============  ===========  ==============
+
+(rise, fall.) BUFx4 takes BUFx2's input capacitance (0.53
+against 0.52 fF), gives more delay a stage and follows its load by about
+half as much, so a chain of BUFx4 for the same hold delay follows the
+coupling of its wires by less than half as much, for 7% more area per ps of
+delay. The delay cells follow their loads by more. The repair picks its
+buffer by delay per area, which gave BUFx2.
+
+So the flow now:
+
+- puts each port's buffer (``buffer_ports``, BUFx4) on the free site nearest
+  its pin before the other cells are legalized, locks it there, and marks it
+  and its net to the pin don't-touch, so that no repair puts a cell between
+  them (``flow/ports.tcl``, ``place_port_buffers``). Where a macro fills the
+  rows in front of the pins (the regfile on the west edge, the ranking
+  table on the south edge) the buffers go beside it. The placement, tree
+  and global route stages check that each port still reaches its own locked
+  buffer within 12 um (``check_port_buffers``); the check stops a build.
+- runs the hold repairs after the tree and at global route with BUFx4 as the
+  only buffer (``repair_hold_with``). The ECO's repair keeps the common cell
+  list.
+- takes into the held pass of detailed routing, besides the clock and
+  port-path nets, every net with a guide in a band of 5 um along the die's
+  edges, where the port buffers stand, and in the box from a pin to its
+  buffer, widened by 2 um, where that reaches past the band.
+
+On the placed netlist of commit 8c665c0, 256 of the 273 port buffers stand
+within 3 um of their pins and the farthest 10.17 um (``rx_data[24]``, in
+front of the west regfile). Run on the held-net run's global route, whose
+ports reach hold buffers, the check stopped with ``ports: 273 of 273 port
+buffers out of place: awv_idx[0] reaches output1605, not its don't-touch
+buffer; ...``.
+
 Vt plan
 -------
 

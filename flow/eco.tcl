@@ -106,9 +106,20 @@ foreach {layers adjustment} $grt_adjustments {
 }
 
 global_route -start_incremental
-set_port_paths_dont_touch $port_cells $port_nets 1
+# The registers and macros at the ends of the port paths stay free. Their pins on the port paths meet the
+# margin (checked above), so the repair never buffers ahead of them there, and their other pins, such as a
+# scan input, end other paths that the repair must be able to mend. With them don't-touch the repair stopped
+# (RSZ-3009) at the scan input of u_reset_sync.stage[0][0], the first register behind rst_n.
+set port_logic {}
+foreach name $port_cells {
+  set master [[$block findInst $name] getMaster]
+  if {![$master isSequential] && ![$master isBlock]} {
+    lappend port_logic $name
+  }
+}
+set_port_paths_dont_touch $port_logic $port_nets 1
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
-set_port_paths_dont_touch $port_cells $port_nets 0
+set_port_paths_dont_touch $port_logic $port_nets 0
 
 # Keep a site free on each side of every new cell, so that it does not take the pin access of
 # the locked cells beside it. Abutting hold buffers left pins without an access point (DRT-1231),
