@@ -282,6 +282,18 @@ proc place_port_buffers {} {
     $inst setLocation $x $y
     $inst setPlacementStatus LOCKED
     dict lappend taken $index [list $x [expr {$x + $width}]]
+    # Tie the supply pins now: global_connect leaves a don't-touch cell alone, and scan_en's buffer,
+    # which no port path holds, stays don't-touch to the end (its VDD and VSS were left open).
+    foreach {pin net} {VDD VDD VSS VSS} {
+      set iterm [$inst findITerm $pin]
+      set supply [$block findNet $net]
+      if {$iterm eq "NULL" || $supply eq "NULL"} {
+        error "ports: no $pin pin on [$inst getName] or no net $net"
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        $iterm connect $supply
+      }
+    }
     $inst setDoNotTouch 1
     [$bterm getNet] setDoNotTouch 1
     incr count
