@@ -39,7 +39,10 @@ was computed with every strap held at the supply.
 The block's static drop, at 105.4 mW at TT and 0.7 V with the requirements'
 SRAM powers, read 1.34% on VDD (9.38 mV, worst at the metric table's SRAM)
 and 1.36% on VSS (9.53 mV, worst at chain 0's northwest regfile) in
-sign-off's ``ir`` check of the held-net run (runs/held-nets-run.rst). Budget
+sign-off's ``ir`` check of the held-net run (runs/held-nets-run.rst). The
+port-buffer run, whose views views/ holds, drew 106.0 mW, and its ``ir``
+check could not run, since one buffer's supply pins were left open
+(runs/port-buffers-run.rst); its grid is the same. Budget
 this on top of your own drop down to the M9 straps, so
 that the sum stays within the modem's supply budget. The SRAM powers are the
 requirements' estimates, because the macros have typical views only.
@@ -55,13 +58,13 @@ south edge. Balance the top's clock to the block's insertion delay from the
 ======  =====================  ==========
 Corner  ``clk`` insertion      Skew
 ======  =====================  ==========
-SS      332.0 ps               47.5 ps
-TT      265.6 ps               38.3 ps
-FF      236.6 ps               40.5 ps
+SS      335.6 ps               36.0 ps
+TT      268.0 ps               29.9 ps
+FF      236.8 ps               33.6 ps
 ======  =====================  ==========
 
 These come from the project's clock script on the routed, extracted block
-of the held-net run (``make clock_report``), as the latest arrival at a
+of the port-buffer run (``make clock_report``), as the latest arrival at a
 register or SRAM clock pin. The Liberty models give the same latency through their clock-to-output
 and setup arcs. The LEF marks ``clk`` as a signal pin, so tell your tree
 builder that it is a clock sink with this latency.
@@ -80,9 +83,8 @@ Scan
 ----
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted while
-``scan_en`` is 1. The lengths below are those of the held-net run's final
-netlist, as the scan shift simulation flushed them (run again on its build,
-since the run's own simulation ran out of time). Chains 0 to 6 are on
+``scan_en`` is 1. The lengths below are those of the port-buffer run's final
+netlist, as the scan shift simulation flushed them. Chains 0 to 6 are on
 ``clk`` and chain 7 on ``pclk``, so no
 chain mixes clocks. The scan flops have only an inverting output, so a chain
 of odd length returns its data inverted.
@@ -128,14 +130,14 @@ with the budgets above:
 ================================  ==========  ==========
 Inputs                            SS          FF
 ================================  ==========  ==========
-``rx_*``                          91.9 ps     40.6 ps
-``trn_*``                         50.7 ps     29.2 ps
-``fb_ready``                      37.6 ps     22.1 ps
-APB inputs                        85.0 ps     36.1 ps
-``scan_in`` (functional mode)     61.7 ps     35.7 ps
+``rx_*``                          94.3 ps     37.9 ps
+``trn_*``                         53.1 ps     19.9 ps
+``fb_ready``                      46.4 ps     20.8 ps
+APB inputs                        77.7 ps     31.3 ps
+``scan_in`` (functional mode)     59.7 ps     31.2 ps
 ================================  ==========  ==========
 
-These are the routed block of the held-net run, as ``make check_views``
+These are the routed block of the port-buffer run, as ``make check_views``
 times it (build/brp/check_views/block_SS.txt and block_FF.txt). ``rst_n`` and ``presetn`` are bounded by their ``set_max_delay``
 and have no hold check.
 
@@ -221,10 +223,10 @@ output setup   +0.6         0.0         +0.6         0.0
 output hold    +20.0        0.0         +11.6        0.0
 =============  ===========  ==========  ===========  ==========
 
-On the held-net run's views, which views/ holds, the largest difference
+On the port-buffer run's views, which views/ holds, the largest difference
 after the fold was again 0.0 ps in every row at SS and FF, over 542 port
-checks a corner (runs/held-nets-run.rst). Before the fold, the raw models
-of that run gave up to 270.9 ps more input setup slack and 25.9 ps more
+checks a corner (runs/port-buffers-run.rst). Before the fold, the raw models
+of that run gave up to 278.7 ps more input setup slack and 24.9 ps more
 output hold slack than the block at SS, as ``flow/fold_ocv.tcl`` prints
 them. Where the raw input setup went so far above the block's was not
 traced.

@@ -955,6 +955,11 @@ So the flow now:
   table on the south edge) the buffers go beside it. The placement, tree
   and global route stages check that each port still reaches its own locked
   buffer within 12 um (``check_port_buffers``); the check stops a build.
+  Each port buffer's VDD and VSS are tied as it is placed, since
+  ``global_connect`` leaves a don't-touch cell alone: in the port-buffer
+  run, ``scan_en``'s buffer, which no port path holds and so stays
+  don't-touch, kept its supply pins open to the end, and sign-off's
+  ``grid`` and ``ir`` failed on it.
 - runs the hold repairs after the tree and at global route with BUFx4 as the
   only buffer (``repair_hold_with``). The ECO's repair keeps the common cell
   list.
@@ -969,6 +974,25 @@ front of the west regfile). Run on the held-net run's global route, whose
 ports reach hold buffers, the check stopped with ``ports: 273 of 273 port
 buffers out of place: awv_idx[0] reaches output1605, not its don't-touch
 buffer; ...``.
+
+In the port-buffer run (runs/port-buffers-run.rst) the held pass took 5,523
+nets (802 clock, 1,615 port-path and 3,106 band nets). A second routing of
+its global route (``DROUTE_SEED=1`` at 6 threads) gave the same LEF, an SS
+view within ``rebuilt``'s tolerance, and an FF view within it but for the
+two setup arcs of ``fb_ready``, 0.56 and 0.66 ps apart where 0.5 ps is
+allowed. One pin capacitance of 301 differed, by 0.05%, against 72 by up to
+8.5% in the held-net run. The arcs that remain apart run through two large
+fan-out nets of ``fb_ready``'s port path, held nets that the router's repair
+passes rerouted (44 of the 5,523 held nets were rerouted so). The flow
+therefore still does not meet ``rebuilt``'s tolerance against a second
+routing.
+
+The ECO marks only the port paths' logic don't-touch, not their registers
+and macros: with the registers marked, its repair stopped (RSZ-3009) at the
+scan input of ``u_reset_sync.stage[0][0]``, the first register behind
+``rst_n``, which a scan path needed buffered. A register's pins on a port
+path meet the margin, which the ECO checks first, so the repair puts nothing
+ahead of them there.
 
 Vt plan
 -------

@@ -10,6 +10,15 @@ are blank until a run reaches global and detailed routing.
 ==========  =====  ============  ======  =======  =======  =========  ====  ======  ========================
 Run         NCH    Stage         WNS ps  TNS ps   Hold ps  Overflow   DRC   Cells   Record
 ==========  =====  ============  ======  =======  =======  =========  ====  ======  ========================
+buffers-s   3      recovery      +30.3   0.0      +8.0     0          0     53,113  `port buffers <port-buffers-run.rst>`_
+buffers-s   3      hold ECO      +30.3   0.0      +8.0     0          0     53,113  `port buffers <port-buffers-run.rst>`_
+buffers     3      sign-off      +30.4   0.0      +8.0     0          0     53,109  `port buffers <port-buffers-run.rst>`_
+buffers     3      recovery      +30.4   0.0      +8.0     0          0     53,109  `port buffers <port-buffers-run.rst>`_
+buffers     3      hold ECO      +30.4   0.0      +8.0     0          0     53,109  `port buffers <port-buffers-run.rst>`_
+buffers     3      detailed      0.0     0.0      n/a      0          0     53,028  `port buffers <port-buffers-run.rst>`_
+buffers     3      global route  0.0     0.0      10.6     0          n/a   53,028  `port buffers <port-buffers-run.rst>`_
+buffers     3      clock tree    0.0     0.0      2.4      n/a        n/a   49,713  `port buffers <port-buffers-run.rst>`_
+buffers     3      placement     0.0     0.0      n/a      n/a        n/a   43,627  `port buffers <port-buffers-run.rst>`_
 held-seed   3      recovery      +21.3   0.0      +8.1     0          0     54,863  `held nets <held-nets-run.rst>`_
 held-seed   3      hold ECO      +21.6   0.0      +8.1     0          0     54,863  `held nets <held-nets-run.rst>`_
 held        3      sign-off      +20.0   0.0      +8.0     0          0     54,865  `held nets <held-nets-run.rst>`_
@@ -76,6 +85,11 @@ trial-2     2      CTS trial     -14.3   n/a      n/a      n/a        n/a   38,3
 trial-2     2      placement     0.0     0.0      n/a      n/a        n/a   32,427  `trial <trial-nch.rst>`_
 ==========  =====  ============  ======  =======  =======  =========  ====  ======  ========================
 
+The buffers rows come from build C of the port-buffer run, a clean clone of
+commit 5aa3970 (its sign-off row from the sign-off command, which failed
+``grid`` and ``ir`` on one open buffer); build R gave the same figures. The
+buffers-s rows are build K, the same flow with detailed routing reseeded
+(``DROUTE_SEED=1``) at 6 threads (runs/port-buffers-run.rst).
 Cells are standard cells without taps and fill. The held rows are ``make signoff`` on a clean clone of commit 2d595a8, the held-net run; the held-seed rows routed its global route again with the pass over every net in another order, with the same scripts (runs/held-nets-run.rst). The ports rows are ``make signoff`` on a clean clone of commit d296a9a, the port-path run; the repeat and reorder rows routed its global route again, alone and in another order, with the same scripts (runs/port-paths-run.rst). The rebuild row is release 1.0 rebuilt on another machine, from its sign-off lines (runs/rebuild-1.0.rst). The release row is ``make signoff`` on a clean clone of commit f71e127, the release run, whose figures equal run-c's (runs/release-run.rst). The run-c rows come from
 ``make signoff`` on a clean clone of commit bb165a4, advanced to 11045cc
 before its ECO and to 8484902 for its recovery (runs/closure-run.rst); the
