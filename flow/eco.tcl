@@ -184,7 +184,8 @@ proc neighbours {changed reach rows_beside} {
 set touched [neighbours $changed [expr {int(0.5 * $dbu)}] 0]
 # With keep_held, the held nets of the route stage keep their wires: clock nets, since a clock net routed
 # again moves the arrival at its registers, port registers among them, and the nets that only port paths
-# use, whose delays make the Liberty view's arcs.
+# use, whose delays make the Liberty view's arcs. flow/route.tcl left their wires FIXED, so the detailed
+# router below routes around them and rips none of them up (flow/wires.tcl).
 set port_net_names [dict create]
 foreach name $port_nets {
   dict set port_net_names $name 1
