@@ -24,10 +24,8 @@ foreach net [$block getNets] {
   }
 }
 set clock_nets [dict size $held]
-set port_held [dict create]
 foreach name [port_path_nets [port_path_cells]] {
   dict set held $name 1
-  dict set port_held $name 1
 }
 set port_nets [expr {[dict size $held] - $clock_nets}]
 # Every net with a guide in the band along the die's edges (held_band), or in the box from a port's pin to its
@@ -127,14 +125,8 @@ foreach {net guides} $parked {
 if {$restored != $parked_guides} {
   error "route: $parked_guides guides set aside, $restored put back"
 }
-# Mark the held nets' wires FIXED (flow/wires.tcl): the router then routes the other nets around them and
-# rips none of them up, where before the pass over every net rerouted some (44 of 5,523 differed between two
-# routings of one database, among them the port paths' fan-out nets and the clock trunks).
-source flow/wires.tcl
-set fixed [set_wire_types $held_names FIXED]
 set held_before [held_fingerprint $held_names]
-set held_report [list "held pass: $held_violations violations left by the router, $fixed held nets marked FIXED" \
-  "after the held pass: $held_before"]
+set held_report [list "held pass: $held_violations violations left by the router" "after the held pass: $held_before"]
 puts "route: [join $held_report {; }]"
 
 # detailed route of every net, the held nets' wires in place
@@ -148,26 +140,20 @@ if {[info exists ::env(DROUTE_SEED)] && $::env(DROUTE_SEED) ne ""} {
   set seed_args [list -or_seed $::env(DROUTE_SEED) -or_k 1]
   puts "route: router seed $::env(DROUTE_SEED)"
 }
+# The held nets are special nets for this pass (flow/wires.tcl): the router routes the other nets around
+# their wires and rips none of them up, where before it rerouted some (44 of 5,523 differed between two
+# routings of one global route, among them fb_ready's fan-out nets and clock trunks).
+source flow/wires.tcl
+set held_special [hold_wires $held_names]
+puts "route: $held_special"
 detailed_route -output_drc $drc_report -verbose 1 {*}$seed_args
+set released [release_wires]
 set held_after [held_fingerprint $held_names]
-lappend held_report "after every net: $held_after"
-puts "route: [lindex $held_report end]"
+lappend held_report "pass over every net: $held_special, $released released after it" "after every net: $held_after"
+puts "route: [join [lrange $held_report end-1 end] {; }]"
 if {$held_after ne $held_before} {
   puts "route: WARNING the pass over every net changed the wiring of held nets"
 }
-# The clock nets and the nets that only port paths use stay FIXED, so that the hold ECO's routing leaves them
-# too (flow/eco.tcl keeps their wires when it reroutes the nets around its new cells). The other held nets,
-# those of the edge band, become ROUTED again, free for that routing.
-set free_names {}
-foreach name $held_names {
-  set net [$block findNet $name]
-  if {[$net getSigType] ne "CLOCK" && ![dict exists $port_held $name]} {
-    lappend free_names $name
-  }
-}
-set freed [set_wire_types $free_names ROUTED]
-lappend held_report "after every net: [expr {$fixed - $freed}] clock and port-path nets stay FIXED, $freed edge-band nets ROUTED again"
-puts "route: [lindex $held_report end]"
 set stream [open $out_dir/5_route.held w]
 puts $stream [join $held_report "\n"]
 close $stream

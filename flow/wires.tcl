@@ -1,9 +1,11 @@
-# Wire type of routed nets. The detailed router reads a net whose wire is encoded as FIXED as a fixed net:
-# it routes around its wires and never rips them up. flow/route.tcl marks the held nets so once their own
-# pass has routed them, so that neither the pass over every net nor the hold ECO's routing moves them
-# (doc/spec.rst, Held nets).
+# Held wires. The detailed router rips up any net beside a violation, and it reads the wire type FIXED of a
+# net's wire as nothing more than a type: a build that marked the held nets so routed them as before. It leaves
+# special nets alone, though: it reads their special wires as fixed shapes, routes the other nets around them
+# and writes nothing back into them. So flow/route.tcl and flow/eco.tcl make each held net special for their
+# routing, with its wire's shapes copied into special wires, and make it an ordinary net again after, with its
+# own wire as it was (doc/spec.rst, Held nets).
 
-# Return a net's wire as a list of the decoder's operations, each with what re-encoding it needs.
+# Return a net's wire as a list of the decoder's operations.
 proc wire_operations {net} {
   set wire [$net getWire]
   set decoder [odb::dbWireDecoder]
@@ -41,98 +43,137 @@ proc wire_operations {net} {
   return $operations
 }
 
-# Encode a net's wire again, each path with the given wire type (ROUTED or FIXED), the shapes as they were.
-proc set_wire_type {net type} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  set operations [wire_operations $net]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  set ids [dict create]
-  set count [llength $operations]
-  for {set i 0} {$i < $count} {incr i} {
-    set operation [lindex $operations $i]
-    set kind [lindex $operation 0]
-    set rule {}
-    if {$kind in {path junction} && $i + 1 < $count && [lindex $operations [expr {$i + 1}] 0] eq "rule"} {
-      set rule [lindex $operations [expr {$i + 1}] 1]
-      incr i
-    }
-    switch -- $kind {
+# Return the patches of a wire (its RECT operations) as {layer x0 y0 x1 y1} boxes. A patch lies relative to
+# the last point, on the layer of the path at that point, as the router reads it.
+proc wire_patches {net} {
+  set layer ""
+  set last {}
+  set points [dict create]
+  set boxes {}
+  foreach operation [wire_operations $net] {
+    switch -- [lindex $operation 0] {
       path {
-        if {$rule ne {}} {
-          $encoder newPath [lindex $operation 1] $type $rule
-        } else {
-          $encoder newPath [lindex $operation 1] $type
-        }
+        set layer [lindex $operation 1]
       }
-      junction {
-        set junction [dict get $ids [lindex $operation 1]]
-        if {$rule ne {}} {
-          $encoder newPath $junction $type $rule
-        } else {
-          $encoder newPath $junction $type
-        }
+      junction - short - vwire {
+        set layer [lindex $operation 2]
+        set last [dict get $points [lindex $operation 1]]
       }
-      short { $encoder newPathShort [dict get $ids [lindex $operation 1]] [lindex $operation 2] $type }
-      vwire { $encoder newPathVirtualWire [dict get $ids [lindex $operation 1]] [lindex $operation 2] $type }
-      point { dict set ids [lindex $operation 1] [$encoder addPoint [lindex $operation 2] [lindex $operation 3]] }
-      point_ext {
-        dict set ids [lindex $operation 1] \
-          [$encoder addPoint [lindex $operation 2] [lindex $operation 3] [lindex $operation 4]]
+      point - point_ext {
+        set last [lrange $operation 2 3]
+        dict set points [lindex $operation 1] $last
       }
-      via { dict set ids [lindex $operation 1] [$encoder addVia [lindex $operation 2]] }
-      tech_via { dict set ids [lindex $operation 1] [$encoder addTechVia [lindex $operation 2]] }
-      rect { $encoder addRect {*}[lrange $operation 1 4] }
-      iterm { $encoder addITerm [lindex $operation 1] }
-      bterm { $encoder addBTerm [lindex $operation 1] }
-      rule { error "wires: a rule without its path in the wire of [$net getName]" }
+      via - tech_via {
+        set via [lindex $operation 2]
+        set bottom [$via getBottomLayer]
+        set layer [expr {$layer eq $bottom ? [$via getTopLayer] : $bottom}]
+        dict set points [lindex $operation 1] $last
+      }
+      rect {
+        lassign $last x y
+        lassign [lrange $operation 1 4] x0 y0 x1 y1
+        lappend boxes [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+      }
     }
   }
-  $encoder end
-  return 1
+  return $boxes
 }
 
-# The wire's data as opcode and value pairs, to compare two encodings.
-proc wire_data {net} {
-  set wire [$net getWire]
-  set data {}
-  set length [$wire length]
-  for {set k 0} {$k < $length} {incr k} {
-    lappend data [$wire getOpcode $k] [$wire getData $k]
-  }
-  return $data
-}
-
-# Mark the named nets' wires with the wire type. Each re-encoding is checked against the wire's data before it:
-# the same values, and the same opcodes but for the wire type's two bits (0x60) in those that start a path
-# (PATH, SHORT, JUNCTION and VWIRE: 0, 1, 2 and 13 in the low five bits).
-proc set_wire_types {names type} {
+# Make the named nets special for the router: copy each wire's segments, vias and patches into a special wire
+# (each box with truncated ends, so that the router reads it as drawn), set the net's guides aside and mark
+# the net special. Its own wire stays in place. Return what was copied.
+proc hold_wires {names} {
+  global held_wire_guides
   set block [ord::get_db_block]
-  set marked 0
+  set held_wire_guides [dict create]
+  set nets 0
+  set segments 0
+  set vias 0
+  set patches 0
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "wires: no net $name"
     }
-    if {[$net getWire] eq "NULL"} {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
       continue
     }
-    set before [wire_data $net]
-    set_wire_type $net $type
-    set after [wire_data $net]
-    if {[llength $before] != [llength $after]} {
-      error "wires: the wire of $name changed length when marked $type"
-    }
-    foreach {op_before value_before} $before {op_after value_after} $after {
-      set mask [expr {($op_before & 0x1f) in {0 1 2 13} ? 0x9f : 0xff}]
-      if {$value_before != $value_after || ($op_before & $mask) != ($op_after & $mask)} {
-        error "wires: the wire of $name changed beyond its wire type when marked $type"
+    set special [odb::dbSWire_create $net ROUTED]
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            error "wires: $name has a via that is not the technology's"
+          }
+          set point [$path_shape cget -point]
+          odb::dbSBox_create $special $via [$point getX] [$point getY] STRIPE
+          incr vias
+        } else {
+          set x0 [$shape xMin]
+          set y0 [$shape yMin]
+          set x1 [$shape xMax]
+          set y1 [$shape yMax]
+          # direction 1 is horizontal, 2 vertical
+          odb::dbSBox_create $special [$shape getTechLayer] $x0 $y0 $x1 $y1 STRIPE \
+            [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+          incr segments
+        }
       }
     }
-    incr marked
+    foreach box [wire_patches $net] {
+      lassign $box layer x0 y0 x1 y1
+      odb::dbSBox_create $special $layer $x0 $y0 $x1 $y1 STRIPE [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+      incr patches
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set held_wire_guides $name $guides
+    $net clearGuides
+    # The router keeps the access points of a special net's pins from the database, and when it writes its
+    # own back it sets them on the database's pins from objects that it has already destroyed: the first
+    # trial stopped there with a segmentation fault (in dbITerm::setAccessPoint), its routing done. Without
+    # them the router leaves those pins alone. No later stage of the flow reads them.
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    $net setSpecial
+    incr nets
   }
-  return $marked
+  return "$nets nets held as special nets ($segments segments, $vias vias, $patches patches)"
+}
+
+# Make the nets of the last hold_wires ordinary again: remove their special wires, put their guides back.
+proc release_wires {} {
+  global held_wire_guides
+  set block [ord::get_db_block]
+  set released 0
+  dict for {name guides} $held_wire_guides {
+    set net [$block findNet $name]
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested jumper to_term
+      set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $new setIsJumper $jumper
+      $new setIsConnectedToTerm $to_term
+    }
+    if {[$net getWire] eq "NULL"} {
+      error "wires: $name lost its wire while held"
+    }
+    incr released
+  }
+  set held_wire_guides [dict create]
+  return $released
 }
