@@ -83,12 +83,12 @@ $(OUT)/stamps/grt: $(OUT)/5_cts.odb flow/global_route.tcl flow/ports.tcl flow/rc
 $(OUT)/5_1_grt.odb: $(OUT)/stamps/grt
 	$(RUN) THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/global_route.tcl | tee $(OUT)/logs/5_1_grt.log
 
-$(OUT)/stamps/route: $(OUT)/5_1_grt.odb flow/route.tcl flow/wires.tcl flow/ports.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+$(OUT)/stamps/route: $(OUT)/5_1_grt.odb flow/route.tcl flow/ports.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
 	$(call stamp,DROUTE_THREADS=$(DROUTE_THREADS) DROUTE_SEED=$(DROUTE_SEED))
 $(OUT)/5_route.odb: $(OUT)/stamps/route
 	$(RUN) THREADS=$(DROUTE_THREADS) DROUTE_SEED=$(DROUTE_SEED) openroad -no_init -exit flow/route.tcl | tee $(OUT)/logs/5_route.log
 
-$(OUT)/stamps/eco: $(OUT)/5_route.odb flow/eco.sh flow/extract.tcl flow/eco.tcl flow/wires.tcl flow/ports.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+$(OUT)/stamps/eco: $(OUT)/5_route.odb flow/eco.sh flow/extract.tcl flow/eco.tcl flow/ports.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
 	$(call stamp,DROUTE_THREADS=$(DROUTE_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 $(OUT)/5_eco.odb: $(OUT)/stamps/eco
 	$(RUN) DROUTE_THREADS=$(DROUTE_THREADS) flow/eco.sh

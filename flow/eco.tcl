@@ -184,9 +184,7 @@ proc neighbours {changed reach rows_beside} {
 set touched [neighbours $changed [expr {int(0.5 * $dbu)}] 0]
 # With keep_held, the held nets of the route stage keep their wires: clock nets, since a clock net routed
 # again moves the arrival at its registers, port registers among them, and the nets that only port paths
-# use, whose delays make the Liberty view's arcs. They are special nets while the router below works
-# (flow/wires.tcl), so that it routes around their wires and rips none of them up: in the port-buffer run the
-# first round's routing had moved the seven clock trunk nets.
+# use, whose delays make the Liberty view's arcs.
 set port_net_names [dict create]
 foreach name $port_nets {
   dict set port_net_names $name 1
@@ -227,14 +225,6 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
 # A pin of an unchanged cell can be left without an access point (DRT-1231) once a ripup in a later
 # iteration reaches its net. Reroute the nets of each cell named in such a stop, and run it again;
 # after the stated number of stops, route every signal net again on the kept guides.
-set eco_held_names {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && ([$net getSigType] eq "CLOCK" || [dict exists $port_net_names [$net getName]])} {
-    lappend eco_held_names [$net getName]
-  }
-}
-source flow/wires.tcl
-puts "eco: round $round, [hold_wires $eco_held_names]"
 set drc_report $out_dir/5_eco.round$round.drc
 set route_log $out_dir/5_eco.round$round.droute.log
 set stop_limit [expr {[info exists ::env(ECO_STOP_LIMIT)] ? $::env(ECO_STOP_LIMIT) : 6}]
@@ -286,7 +276,7 @@ while 1 {
   }
 }
 file delete -force $route_log
-puts "eco: round $round, detailed route ended after $attempt stops on pins without access, [release_wires] held nets released"
+puts "eco: round $round, detailed route ended after $attempt stops on pins without access"
 
 # Count the violations from the router and from its report, and keep the database for a look when any is left.
 set violations [drt::detailed_route_num_drvs]

@@ -125,8 +125,7 @@ foreach {net guides} $parked {
 if {$restored != $parked_guides} {
   error "route: $parked_guides guides set aside, $restored put back"
 }
-set held_before [held_fingerprint $held_names]
-set held_report [list "held pass: $held_violations violations left by the router" "after the held pass: $held_before"]
+set held_report [list "held pass: $held_violations violations left by the router" "after the held pass: [held_fingerprint $held_names]"]
 puts "route: [join $held_report {; }]"
 
 # detailed route of every net, the held nets' wires in place
@@ -140,20 +139,9 @@ if {[info exists ::env(DROUTE_SEED)] && $::env(DROUTE_SEED) ne ""} {
   set seed_args [list -or_seed $::env(DROUTE_SEED) -or_k 1]
   puts "route: router seed $::env(DROUTE_SEED)"
 }
-# The held nets are special nets for this pass (flow/wires.tcl): the router routes the other nets around
-# their wires and rips none of them up, where before it rerouted some (44 of 5,523 differed between two
-# routings of one global route, among them fb_ready's fan-out nets and clock trunks).
-source flow/wires.tcl
-set held_special [hold_wires $held_names]
-puts "route: $held_special"
 detailed_route -output_drc $drc_report -verbose 1 {*}$seed_args
-set released [release_wires]
-set held_after [held_fingerprint $held_names]
-lappend held_report "pass over every net: $held_special, $released released after it" "after every net: $held_after"
-puts "route: [join [lrange $held_report end-1 end] {; }]"
-if {$held_after ne $held_before} {
-  puts "route: WARNING the pass over every net changed the wiring of held nets"
-}
+lappend held_report "after every net: [held_fingerprint $held_names]"
+puts "route: [lindex $held_report end]"
 set stream [open $out_dir/5_route.held w]
 puts $stream [join $held_report "\n"]
 close $stream
