@@ -36,13 +36,12 @@ whole width, from 0.5 um inside the core edge. There are 19 straps of
 each net. Land the top's grid on all of them, because the block's own drop
 was computed with every strap held at the supply.
 
-The block's static drop, at 105.4 mW at TT and 0.7 V with the requirements'
-SRAM powers, read 1.34% on VDD (9.38 mV, worst at the metric table's SRAM)
-and 1.36% on VSS (9.53 mV, worst at chain 0's northwest regfile) in
-sign-off's ``ir`` check of the held-net run (runs/held-nets-run.rst). The
-port-buffer run, whose views views/ holds, drew 106.0 mW, and its ``ir``
-check could not run, since one buffer's supply pins were left open
-(runs/port-buffers-run.rst); its grid is the same. Budget
+The block's static drop, at 106.0 mW at TT and 0.7 V with the requirements'
+SRAM powers, read 1.34% on VDD (9.38 mV) and 1.36% on VSS (9.53 mV) in
+sign-off's ``ir`` check of build D of the held-wire run
+(runs/held-wires-run.rst), whose views views/ holds. The held-net run
+(runs/held-nets-run.rst), at 105.4 mW, read the same, worst at the metric
+table's SRAM on VDD and at chain 0's northwest regfile on VSS. Budget
 this on top of your own drop down to the M9 straps, so
 that the sum stays within the modem's supply budget. The SRAM powers are the
 requirements' estimates, because the macros have typical views only.

@@ -987,6 +987,35 @@ passes rerouted (44 of the 5,523 held nets were rerouted so). The flow
 therefore still does not meet ``rebuilt``'s tolerance against a second
 routing.
 
+Held wires
+~~~~~~~~~~
+
+The router's repair passes rip up any net beside a violation, held nets
+among them, so the held pass alone does not keep the held nets' wires
+(runs/held-wires-run.rst). Two ways to keep them were tried, and neither is
+in the flow.
+
+The router reads the wire type FIXED from the opcodes of a wire's paths
+(marking the net itself changes nothing there), and commit 019e0e0 encoded
+each held net's wire again with that type once the held pass had routed it.
+The router routed as before all the same: in build D, a clean clone of that
+commit, the held nets' wiring after the pass over every net had the digest
+of the port-buffer run's build R, which had no marking, and the router wrote
+the wires back as ROUTED.
+
+A special net the router does not route: it reads the net's special wires
+as fixed shapes and writes nothing back into them. Commit 2d04185 copied
+each held net's wire, segment for segment, via for via and patch for patch,
+into special wires and marked the net special for the pass over every net
+and for the ECO's routing. The router then stopped with a segmentation
+fault as it wrote back the access points of the special nets' pins, unless
+those were cleared first. With them cleared, the pass over every net of
+build S1 mended its violations from 12,921 to 59 and then stayed there (100,
+70, 59 and 59 in its repair iterations, with 28 GB in use), where the same
+pass without holding reaches none in five iterations: the other nets need
+room that the held wires take, and the router may not move those. The build
+was stopped, and the flow went back to the routing of commit 0ed232b.
+
 The ECO marks only the port paths' logic don't-touch, not their registers
 and macros: with the registers marked, its repair stopped (RSZ-3009) at the
 scan input of ``u_reset_sync.stage[0][0]``, the first register behind

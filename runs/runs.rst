@@ -10,6 +10,11 @@ are blank until a run reaches global and detailed routing.
 ==========  =====  ============  ======  =======  =======  =========  ====  ======  ========================
 Run         NCH    Stage         WNS ps  TNS ps   Hold ps  Overflow   DRC   Cells   Record
 ==========  =====  ============  ======  =======  =======  =========  ====  ======  ========================
+wires-s1    3      detailed      n/a     n/a      n/a      0          59    53,028  `held wires <held-wires-run.rst>`_
+wires-d     3      sign-off      +30.4   0.0      +8.0     0          0     53,109  `held wires <held-wires-run.rst>`_
+wires-d     3      recovery      +30.4   0.0      +8.0     0          0     53,109  `held wires <held-wires-run.rst>`_
+wires-d     3      hold ECO      +30.4   0.0      +8.0     0          0     53,109  `held wires <held-wires-run.rst>`_
+wires-d     3      detailed      0.0     0.0      n/a      0          0     53,028  `held wires <held-wires-run.rst>`_
 buffers-s   3      recovery      +30.3   0.0      +8.0     0          0     53,113  `port buffers <port-buffers-run.rst>`_
 buffers-s   3      hold ECO      +30.3   0.0      +8.0     0          0     53,113  `port buffers <port-buffers-run.rst>`_
 buffers     3      sign-off      +30.4   0.0      +8.0     0          0     53,109  `port buffers <port-buffers-run.rst>`_
