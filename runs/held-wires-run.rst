@@ -22,7 +22,8 @@ D      clean clone of commit 019e0e0 (the wire type  the port-buffer flow with i
        checkout, which rebuilt nothing
 S1     commit 2d04185 (held nets special while the   the first routing of the special held nets
        router works), its build folder seeded with
-       D's stages up to global route, ``make views``
+       D's stages up to global route, then
+       ``make views``
 S2     as S1, with ``DROUTE_SEED=1                   the second routing: another order and
        DROUTE_THREADS=6 make views``                 another thread count
 =====  ============================================  ==========================================
