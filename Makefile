@@ -16,7 +16,7 @@ SDC := flow/constraints/brp_func.sdc flow/constraints/brp_shift.sdc flow/constra
 RUN := env OUT=$(OUT) NCH=$(NCH) THREADS=$(THREADS)
 OPENROAD := $(RUN) openroad -no_init -exit
 
-.PHONY: synth floorplan scan global place cts_trial cts scan_sim clock_report vt_mix const_regs leakage grt route eco recover final views gds signoff image_final picture check_floorplan check_views early flow-ci function fourstate ci cases image FORCE
+.PHONY: synth floorplan scan global place cts_trial cts scan_sim clock_report vt_mix const_regs leakage grt route eco recover final views gds signoff image_final picture check_floorplan check_views check_shift early flow-ci function fourstate ci cases image FORCE
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 scan: $(OUT)/3_scan.odb
@@ -152,6 +152,10 @@ check_views: $(OUT)/views/brp_SS.lib
 	done; \
 	if [ $$status -eq 0 ]; then echo "check_views: PASS"; else echo "check_views: FAIL"; fi; \
 	exit $$status
+
+# the shift constraints on the final netlist: every register clocked and every endpoint constrained
+check_shift: $(OUT)/final.odb
+	$(OPENROAD) flow/check_shift.tcl 2>&1 | tee $(OUT)/logs/check_shift.log | grep "^check_shift"
 
 early: $(OUT)/4_place.odb
 	signoff run signoff/brp.toml --early $(OUT)/4_place.odb --out build/signoff/early

@@ -89,14 +89,6 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 say "constraints from $sdc_file"
 
-# Release scan_en in shift before reading arrivals.
-# The timer passes no edge through an ICG whose SE is held at 1, so every gated register would read as unclocked.
-# The case value only enables the gates and changes no delay on the tree.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  say "shift: case analysis on scan_en released, so that the clock passes the gates"
-}
-
 # annotate the wires
 set estimate 0
 if {$spef_file eq "none"} {

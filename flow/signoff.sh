@@ -23,7 +23,7 @@ run_check() {
     echo "signoff: $key FAIL, see $logs/$key.log"
     failed+=("$key")
   fi
-  grep -E "^(fourstate|scan|clock_report|vt_mix|check_floorplan|const_regs|check_views): " "$logs/$key.log" | grep -iE "summary|pass|fail|chain" | tail -20
+  grep -E "^(fourstate|scan|clock_report|vt_mix|check_floorplan|const_regs|check_views|check_shift): " "$logs/$key.log" | grep -iE "summary|pass|fail|chain" | tail -20
 }
 
 # the sign-off command, every check, beside the own checks
@@ -39,6 +39,7 @@ run_check clock_report make clock_report
 run_check vt_mix make vt_mix
 run_check const_regs make const_regs
 run_check check_views make check_views
+run_check check_shift make check_shift
 
 wait $command_pid
 command_status=$?

@@ -74,8 +74,18 @@ set header [list \
   "# under a set_max_delay keeps its budget for that side, as the block's own timing takes it."]
 set lines $header
 set expanded 0
+set scan_enable_line {set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]}
+set scan_enable_pins 0
 foreach line [split $raw "\n"] {
   if {[regexp {^current_design } $line]} {
+    continue
+  }
+  # Select the scan flops' SE pins by their cell, as the shift constraints do, rather than by instance.
+  if {[regexp {^set_case_analysis 1 \[get_pins \{([^\}]+)\}\]$} $line -> pins]} {
+    if {$scan_enable_pins == 0} {
+      lappend lines $scan_enable_line
+    }
+    incr scan_enable_pins [llength $pins]
     continue
   }
   # Drop the macro derates. They name library cells inside the block, which a top that reads the model lacks.
@@ -112,9 +122,13 @@ foreach line [split $raw "\n"] {
 # check that nothing inside the block is named
 set text [join $lines "\n"]
 foreach inner {get_pins get_cells get_nets get_lib_cells reference_pin} {
-  if {[string first $inner $text] >= 0} {
+  if {[string first $inner [string map [list $scan_enable_line ""] $text]] >= 0} {
     error "views: the written constraints still use $inner"
   }
+}
+set scan_flops [llength [get_cells -hierarchical -filter "ref_name =~ SDF*"]]
+if {$mode eq "shift" && $scan_enable_pins != $scan_flops} {
+  error "views: $scan_enable_pins SE pins held at 1 in shift, for $scan_flops scan flops"
 }
 set sdc_file $views_dir/brp_${mode}_$suffix.sdc
 set stream [open $sdc_file w]

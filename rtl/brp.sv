@@ -60,13 +60,12 @@ module brp #(
   logic window_mark;
   logic window_lane;
   logic [5:0] window_slot;
-  logic [1:0] window_tag;
   logic message_start;
   logic [1:0] message_type;
   logic [6:0] message_count;
   logic message_abort;
   logic message_reject;
-  logic [1:0] sweep_tag;
+  logic message_retire;
   logic measuring;
   logic boundary;
   logic [5:0] boundary_slot;
@@ -89,13 +88,12 @@ module brp #(
     .window_mark    (window_mark),
     .window_lane    (window_lane),
     .window_slot    (window_slot),
-    .window_tag     (window_tag),
     .message_start  (message_start),
     .message_type   (message_type),
     .message_count  (message_count),
     .message_abort  (message_abort),
     .message_reject (message_reject),
-    .sweep_tag      (sweep_tag),
+    .message_retire (message_retire),
     .measuring      (measuring),
     .boundary       (boundary),
     .boundary_slot  (boundary_slot),
@@ -105,10 +103,8 @@ module brp #(
   // Chain slices and tap stores
   logic [NCH-1:0] chain_tap_write;
   logic [7:0] chain_tap_address [NCH];
-  logic [1:0] chain_tap_tag [NCH];
   logic tap_write;
   logic [7:0] tap_address;
-  logic [1:0] tap_tag;
   logic [128*NCH-1:0] tap_data;
   logic store_read;
   logic store_hold;
@@ -149,20 +145,18 @@ module brp #(
     );
 
     brp_tapwr u_tapwr (
-      .clk          (clk),
-      .reset_n_sync (reset_n_sync),
-      .scan_en      (scan_en),
-      .sample_valid (sample_valid),
-      .window_mark  (window_mark),
-      .window_lane  (window_lane),
-      .window_slot  (window_slot),
-      .window_tag   (window_tag),
-      .sweep_tag    (sweep_tag),
-      .taps         (taps),
-      .tap_write    (chain_tap_write[c]),
-      .tap_address  (chain_tap_address[c]),
-      .tap_tag      (chain_tap_tag[c]),
-      .tap_data     (tap_data[128*c +: 128])
+      .clk            (clk),
+      .reset_n_sync   (reset_n_sync),
+      .scan_en        (scan_en),
+      .sample_valid   (sample_valid),
+      .window_mark    (window_mark),
+      .window_lane    (window_lane),
+      .window_slot    (window_slot),
+      .message_retire (message_retire),
+      .taps           (taps),
+      .tap_write      (chain_tap_write[c]),
+      .tap_address    (chain_tap_address[c]),
+      .tap_data       (tap_data[128*c +: 128])
     );
 
     brp_ram_256x128 u_tap_store (
@@ -179,31 +173,27 @@ module brp #(
   // The tap writers run in step, so chain 0 drives the shared part of the bus.
   assign tap_write = chain_tap_write[0];
   assign tap_address = chain_tap_address[0];
-  assign tap_tag = chain_tap_tag[0];
 
   // Metric
   logic metric_valid;
   logic [23:0] metric_value;
   logic [3:0] metric_peak;
   logic [5:0] metric_slot;
-  logic [1:0] metric_tag;
 
   brp_metric #(
     .NCH (NCH)
   ) u_metric (
-    .clk          (clk),
-    .reset_n_sync (reset_n_sync),
-    .core_config  (core_config),
-    .sweep_tag    (sweep_tag),
-    .tap_write    (tap_write),
-    .tap_address  (tap_address),
-    .tap_tag      (tap_tag),
-    .tap_data     (tap_data),
-    .metric_valid (metric_valid),
-    .metric_value (metric_value),
-    .metric_peak  (metric_peak),
-    .metric_slot  (metric_slot),
-    .metric_tag   (metric_tag)
+    .clk            (clk),
+    .reset_n_sync   (reset_n_sync),
+    .core_config    (core_config),
+    .message_retire (message_retire),
+    .tap_write      (tap_write),
+    .tap_address    (tap_address),
+    .tap_data       (tap_data),
+    .metric_valid   (metric_valid),
+    .metric_value   (metric_value),
+    .metric_peak    (metric_peak),
+    .metric_slot    (metric_slot)
   );
 
   // Ranking
@@ -217,22 +207,21 @@ module brp #(
   logic [31:0] table_entry;
 
   brp_rank u_rank (
-    .clk           (clk),
-    .reset_n_sync  (reset_n_sync),
-    .message_start (message_start),
-    .sweep_tag     (sweep_tag),
-    .metric_valid  (metric_valid),
-    .metric_value  (metric_value),
-    .metric_peak   (metric_peak),
-    .metric_slot   (metric_slot),
-    .metric_tag    (metric_tag),
-    .table_request (table_request),
-    .table_slot    (table_slot),
-    .best          (best),
-    .rank_update   (rank_update),
-    .rank_slot     (rank_slot),
-    .table_ack     (table_ack),
-    .table_entry   (table_entry)
+    .clk            (clk),
+    .reset_n_sync   (reset_n_sync),
+    .message_start  (message_start),
+    .message_retire (message_retire),
+    .metric_valid   (metric_valid),
+    .metric_value   (metric_value),
+    .metric_peak    (metric_peak),
+    .metric_slot    (metric_slot),
+    .table_request  (table_request),
+    .table_slot     (table_slot),
+    .best           (best),
+    .rank_update    (rank_update),
+    .rank_slot      (rank_slot),
+    .table_ack      (table_ack),
+    .table_entry    (table_entry)
   );
 
   always_comb begin

@@ -15,13 +15,12 @@ module brp_ingest #(
   output logic              window_mark,
   output logic              window_lane,
   output logic [5:0]        window_slot,
-  output logic [1:0]        window_tag,
   output logic              message_start,
   output logic [1:0]        message_type,
   output logic [6:0]        message_count,
   output logic              message_abort,
   output logic              message_reject,
-  output logic [1:0]        sweep_tag,
+  output logic              message_retire,
   output logic              measuring,
   output logic              boundary,
   output logic [5:0]        boundary_slot,
@@ -76,17 +75,16 @@ module brp_ingest #(
       message_reject <= 1'b0;
       message_type <= 2'd0;
       message_count <= 7'd0;
-      sweep_tag <= 2'd0;
+      message_retire <= 1'b0;
     end else begin
       message_start <= start_accepted;
       message_abort <= abort_received;
       message_reject <= is_message && trn_type != SWEEP_ABORT && report_busy;
+      message_retire <= start_accepted || abort_received;
       if (start_accepted) begin
         message_type <= trn_type;
         message_count <= 7'(trn_count) + 7'd1;
       end
-      if (start_accepted || abort_received)
-        sweep_tag <= sweep_tag + 2'd1;
     end
   end
 
@@ -189,11 +187,9 @@ module brp_ingest #(
     if (reset) begin
       window_lane <= 1'b0;
       window_slot <= 6'd0;
-      window_tag <= 2'd0;
     end else if (at_mark) begin
       window_lane <= window_start[0] == odd_offset;
       window_slot <= slot;
-      window_tag <= sweep_tag;
     end
   end
 

@@ -7,16 +7,14 @@ module brp_metric
   input  logic               clk,
   input  logic               reset_n_sync,
   input  config_t            core_config,
-  input  logic [1:0]         sweep_tag,
+  input  logic               message_retire,
   input  logic               tap_write,
   input  logic [7:0]         tap_address,
-  input  logic [1:0]         tap_tag,
   input  logic [128*NCH-1:0] tap_data,
   output logic               metric_valid,
   output logic [23:0]        metric_value,
   output logic [3:0]         metric_peak,
-  output logic [5:0]         metric_slot,
-  output logic [1:0]         metric_tag
+  output logic [5:0]         metric_slot
 );
 
   // Sizes per word
@@ -32,30 +30,25 @@ module brp_metric
   always_ff @(posedge clk)
     reset <= ~reset_n_sync;
 
-  // Take words of the current sweep only
-  logic       word_accept;
+  // Follow each word through the stages
+  // A retiring message drops every word in flight, the one on tap_write included.
   logic [4:0] stage_valid;
   logic [1:0] stage_word [5];
   logic [5:0] stage_slot [5];
-  logic [1:0] stage_tag [5];
-
-  assign word_accept = tap_write && (tap_tag == sweep_tag);
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset || message_retire)
       stage_valid <= '0;
     else
-      stage_valid <= {stage_valid[3:0], word_accept};
+      stage_valid <= {stage_valid[3:0], tap_write};
   end
 
   always_ff @(posedge clk) begin
     stage_word[0] <= tap_address[1:0];
     stage_slot[0] <= tap_address[7:2];
-    stage_tag[0] <= tap_tag;
     for (int s = 1; s < 5; s++) begin
       stage_word[s] <= stage_word[s-1];
       stage_slot[s] <= stage_slot[s-1];
-      stage_tag[s] <= stage_tag[s-1];
     end
   end
 
@@ -226,7 +219,7 @@ module brp_metric
 
   // Emit the saturated metric after word 3
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset || message_retire)
       metric_valid <= 1'b0;
     else
       metric_valid <= stage_valid[4] && word_final;
@@ -237,7 +230,6 @@ module brp_metric
       metric_value <= (next_sum > SUM_WIDTH'(24'hffffff)) ? 24'hffffff : next_sum[23:0];
       metric_peak <= new_peak ? {stage_word[4], word_peak} : slot_peak;
       metric_slot <= stage_slot[4];
-      metric_tag <= stage_tag[4];
     end
   end
 

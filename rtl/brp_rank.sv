@@ -5,12 +5,11 @@ module brp_rank
   input  logic        clk,
   input  logic        reset_n_sync,
   input  logic        message_start,
-  input  logic [1:0]  sweep_tag,
+  input  logic        message_retire,
   input  logic        metric_valid,
   input  logic [23:0] metric_value,
   input  logic [3:0]  metric_peak,
   input  logic [5:0]  metric_slot,
-  input  logic [1:0]  metric_tag,
   input  logic        table_request,
   input  logic [5:0]  table_slot,
   output rank_entry_t best [RANKS],
@@ -26,17 +25,17 @@ module brp_rank
     reset <= ~reset_n_sync;
 
   // Capture metrics of the current sweep
+  // A retiring message drops the metric on its way in and the two stages here.
   logic        candidate_valid;
   logic [23:0] candidate_metric;
   logic [3:0]  candidate_peak;
   logic [5:0]  candidate_slot;
-  logic [1:0]  candidate_tag;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset || message_retire)
       candidate_valid <= 1'b0;
     else
-      candidate_valid <= metric_valid && (metric_tag == sweep_tag);
+      candidate_valid <= metric_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -44,7 +43,6 @@ module brp_rank
       candidate_metric <= metric_value;
       candidate_peak <= metric_peak;
       candidate_slot <= metric_slot;
-      candidate_tag <= metric_tag;
     end
   end
 
@@ -60,10 +58,9 @@ module brp_rank
   logic             compared_valid;
   logic [RANKS-1:0] stays_ahead;
   rank_entry_t      compared;
-  logic [1:0]       compared_tag;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset || message_retire)
       compared_valid <= 1'b0;
     else
       compared_valid <= candidate_valid;
@@ -79,13 +76,12 @@ module brp_rank
     compared.slot <= candidate_slot;
     compared.peak <= candidate_peak;
     compared.metric <= candidate_metric;
-    compared_tag <= candidate_tag;
   end
 
-  // Insert unless a message has retired the sweep meanwhile
+  // Insert unless a message retires the sweep in this cycle
   logic insert;
 
-  assign insert = compared_valid && (compared_tag == sweep_tag);
+  assign insert = compared_valid && !message_retire;
 
   always_ff @(posedge clk) begin
     if (reset || message_start) begin

@@ -134,6 +134,16 @@ module brp_seq
   end
 
   // Take the configuration one cycle later, after a commit in the start cycle
+  // Such a commit loads the centres only at the end of the capture cycle, so
+  // take them from the configuration then.
+  logic       centres_loading;
+  logic [5:0] start_rx_centre;
+  logic [5:0] start_tx_centre;
+
+  assign centres_loading = config_applied && core_config.load_centres;
+  assign start_rx_centre = centres_loading ? core_config.rx_centre : rx_centre;
+  assign start_tx_centre = centres_loading ? core_config.tx_centre : tx_centre;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       sweep_sls_base <= '0;
@@ -141,8 +151,8 @@ module brp_seq
       sweep_tx_start <= '0;
     end else if (capture) begin
       sweep_sls_base <= core_config.sls_base;
-      sweep_rx_start <= rx_centre;
-      sweep_tx_start <= tx_centre;
+      sweep_rx_start <= start_rx_centre;
+      sweep_tx_start <= start_tx_centre;
     end
   end
 
@@ -159,7 +169,7 @@ module brp_seq
     if (reset) begin
       rx_centre <= '0;
       tx_centre <= '0;
-    end else if (config_applied && core_config.load_centres) begin
+    end else if (centres_loading) begin
       rx_centre <= core_config.rx_centre;
       tx_centre <= core_config.tx_centre;
     end else if (report_begin) begin
@@ -242,7 +252,7 @@ module brp_seq
     if (reset)
       next_awv <= '0;
     else if (capture)
-      next_awv <= (sweep_type == SWEEP_SLS) ? core_config.sls_base : rx_centre;
+      next_awv <= (sweep_type == SWEEP_SLS) ? core_config.sls_base : start_rx_centre;
     else
       next_awv <= pair_rx_id(sweep_type, sweep_sls_base, sweep_rx_start, next_slot);
   end

@@ -7,12 +7,10 @@ module brp_tapwr (
   input  logic         window_mark,
   input  logic         window_lane,
   input  logic [5:0]   window_slot,
-  input  logic [1:0]   window_tag,
-  input  logic [1:0]   sweep_tag,
+  input  logic         message_retire,
   input  logic [63:0]  taps,
   output logic         tap_write,
   output logic [7:0]   tap_address,
-  output logic [1:0]   tap_tag,
   output logic [127:0] tap_data
 );
 
@@ -25,10 +23,11 @@ module brp_tapwr (
   always_ff @(posedge clk)
     reset <= !reset_n_sync;
 
-  // The control clock also runs in reset, so that active clears.
+  // Run the control clock in reset and on a retiring message as well, so that
+  // a window that a valid gap holds open still closes.
   brp_clock_gate u_control_gate (
     .clk       (clk),
-    .enable    (sample_valid || reset),
+    .enable    (sample_valid || reset || message_retire),
     .scan_en   (scan_en),
     .gated_clk (control_clk)
   );
@@ -45,7 +44,7 @@ module brp_tapwr (
   // lane 1, so that a word completes on every odd phase and phase[2:1] is its
   // index for the cycle after.
   always_ff @(posedge control_clk) begin
-    if (reset)
+    if (reset || message_retire)
       active <= 1'b0;
     else if (window_mark)
       active <= 1'b1;
@@ -63,13 +62,11 @@ module brp_tapwr (
   end
 
   // Pulse once per completed word
-  // A word of a discarded sweep is dropped here, so a stale window that waits
-  // out a long valid gap cannot meet a tag that has wrapped round to its own.
   always_ff @(posedge clk) begin
     if (reset)
       tap_write <= 1'b0;
     else
-      tap_write <= sample_valid && active && !phase[0] && (window_tag == sweep_tag);
+      tap_write <= sample_valid && active && !phase[0] && !message_retire;
   end
 
   // Shift two taps a valid cycle into the word
@@ -91,8 +88,7 @@ module brp_tapwr (
 
   assign tap_data = {~upper_inverted, lower};
 
-  // Slot and tag hold in the ingest from one mark to the next
+  // Slot holds in the ingest from one mark to the next
   assign tap_address = {window_slot, phase[2:1]};
-  assign tap_tag = window_tag;
 
 endmodule

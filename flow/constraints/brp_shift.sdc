@@ -5,8 +5,12 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 # scan enable
-# Hold scan_en high for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
+# Hold SE of every scan flop at 1 for the whole shift, and leave scan_en itself free.
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so a case value on the port would leave every gated register unclocked.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops] > 0} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 
 source flow/constraints/brp_common.sdc
 
@@ -17,6 +21,12 @@ set_input_delay {*}$clk_arrival -max 4000 $core_inputs
 set_input_delay {*}$clk_arrival -min 0 $core_inputs
 set_output_delay {*}$clk_arrival -max 4000 $core_outputs
 set_output_delay {*}$clk_arrival -min 0 $core_outputs
+
+# scan enable into the clock gates of both clocks
+set_input_delay {*}$clk_arrival -max 4000 [get_ports scan_en]
+set_input_delay {*}$clk_arrival -min 0 [get_ports scan_en]
+# Bound scan_en to one test period into both clocks, since the clock gates of pclk take it too.
+set_max_delay 10000 -from [get_ports scan_en]
 
 # APB ports
 set_input_delay {*}$pclk_arrival -max 4000 [get_ports {psel penable pwrite paddr* pwdata*}]
