@@ -91,17 +91,21 @@ Restarts and aborts
 
 A start or an abort can arrive while measurements of the running sweep are
 still in the pipeline. The ingest stops counting the field at a start or an
-abort and raises no further ``boundary`` for it. It also advances a two-bit
-``sweep_tag``, which travels with the samples through the correlator and pair
-combiner and comes out as ``tap_tag`` on the tap bus. The metric drops the
-words of another tag and restarts its sum at word 0, and the ranking ignores a
-metric of another tag. A measurement of the discarded sweep therefore stays
-out of the new sweep's list and metric table.
+abort and raises no further ``boundary`` for it. In the cycle after, it raises
+``message_retire``, which drops every measurement on its way at once:
 
-Note that the tag wraps after four changes. A measurement spends 15 valid
-cycles between the pins and the tap store and then at most 16 cycles in the
-metric and ranking, so a stale result could match the current tag again only
-if four starts or aborts arrive within that time.
+* each tap writer closes its window and writes no word in that cycle, so a
+  window that a gap in ``rx_valid`` holds open does not outlast the message
+* the metric drops the word on ``tap_write`` and every word in its stages
+* the ranking drops the metric on ``metric_valid`` and its two stages, and
+  inserts nothing in that cycle
+
+Every measurement that reaches the tap writers, the metric or the ranking
+after that cycle belongs to the new sweep, whatever the number of messages or
+the length of the gaps in between. A measurement of the discarded sweep
+therefore never enters a later ranking or the metric table. Words of a
+discarded sweep can remain in the tap stores, but the report reads only slots
+that the new sweep ranked, and their words were written after the message.
 
 Pipeline
 --------
@@ -450,7 +454,7 @@ acknowledge (see Crossings).
      - What it does alone
    * - ``rst_n``
      - 5 ``pclk`` periods (50 ns)
-     - Resets the sweep state, the ingest counters and tag, the ranking list
+     - Resets the sweep state, the ingest counters, the ranking list
        and written bits, the sequencer and centres, the counters, the result
        holding registers and the feedback interface. The core shadows return
        to ``CONFIG_DEFAULT`` and ``core_defaults`` is set. The core's
@@ -1097,8 +1101,9 @@ Signal                 Width  Meaning
 ``message_count``      7      subfield count (1 to 64) of that start, held
 ``message_abort``      1      pulse, an abort message arrived (in any state)
 ``message_reject``     1      pulse, a start arrived while ``report_busy``
-``sweep_tag``          2      incremented with every ``message_start`` and
-                              ``message_abort``, in the same edge
+``message_retire``     1      pulse, with every ``message_start`` and
+                              ``message_abort``, to the tap writers, the
+                              metric and the ranking
 ``measuring``          1      high from the edge after subfield 0's first
                               sample to the last slot's ``boundary``
 ``boundary``           1      pulse, set at the edge after the one that samples
@@ -1122,13 +1127,13 @@ Signal                 Width     Meaning
 ``tap_write``          1         pulse, one 128-bit word for every chain
 ``tap_address``        8         ``4*slot + word``, where word ``w`` holds taps
                                  ``4w`` to ``4w+3``
-``tap_tag``            2         ``sweep_tag`` of the samples measured
 ``tap_data``           128*NCH   chain ``c`` at ``[128*c +: 128]``, with tap
                                  ``4w+k`` at ``[32*k +: 32]`` as ``{Q, I}``
 =====================  ========  ==============================================
 
 A slot's four words are written in order 0 to 3, all before that slot's
-``boundary``. Consecutive words are at least two cycles apart.
+``boundary``. Consecutive words are at least two cycles apart. A tap writer
+closes its window at ``message_retire`` and writes no word in that cycle.
 
 Metric to ranking
 ~~~~~~~~~~~~~~~~~
@@ -1141,12 +1146,11 @@ Signal                 Width  Meaning
 ``metric_value``       24     saturated metric
 ``metric_peak``        4      peak tap
 ``metric_slot``        6      slot
-``metric_tag``         2      ``tap_tag`` of the words summed
 =====================  =====  =================================================
 
-The metric uses ``shift`` from the configuration. It drops every word whose
-``tap_tag`` differs from the current ``sweep_tag`` and restarts its sum at
-word 0.
+The metric uses ``shift`` from the configuration. At ``message_retire`` it
+drops the word on ``tap_write`` and every word in its stages, so its next sum
+starts at word 0.
 
 Ranking to sequencer, feedback and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1157,8 +1161,9 @@ Signal                 Width         Meaning
 ``best``               8 entries     ``rank_entry_t``, rank 0 first, changes
                                      only in the cycle of a ``rank_update``
 ``rank_update``        1             pulse, at most 10 cycles after a
-                                     ``metric_valid`` of the current tag,
-                                     whether or not the slot enters the list
+                                     ``metric_valid`` that no
+                                     ``message_retire`` dropped, whether or
+                                     not the slot enters the list
 ``rank_slot``          6             the slot ranked
 ``table_ack``          1             pulse, ``table_entry`` holds the slot
                                      requested
@@ -1166,7 +1171,8 @@ Signal                 Width         Meaning
 =====================  ============  ==========================================
 
 ``message_start`` clears the list and every slot's written bit. A
-``metric_valid`` whose tag differs from ``sweep_tag`` changes nothing. The
+``metric_valid`` in the cycle of ``message_retire``, and a metric in either
+stage of the ranking then, changes nothing. The
 ranking writes ``{metric, peak}`` to the 64x28 macro at the slot's address. It
 serves a ``table_request`` (pulse) with ``table_slot`` (6 bits) from the
 crossings in a cycle free of writes, and answers with ``table_ack`` at most 8
@@ -1203,6 +1209,15 @@ registers on its way north, and the ``awv_idx`` register loads at the third
 edge after ``boundary`` is set. The sequencer enters report once it has seen
 both the last ``boundary`` and the ``rank_update`` for slot ``count - 1``,
 which can come in either order, and leaves it at ``report_done``.
+
+The sequencer takes the sweep's configuration in the cycle after
+``message_start``. A commit can land in the start's own cycle, because
+``sweep_idle`` still reads idle there, and the sweep then runs with it. Such
+a commit with ``load_centres`` reaches ``rx_centre`` and ``tx_centre`` only at
+the end of the capture cycle, so the sequencer takes ``sweep_rx_start``,
+``sweep_tx_start`` and the first AWV index from the committed centres in that
+case. Every part of a sweep's configuration, the centres included, therefore
+comes from the same side of a commit.
 
 Feedback
 ~~~~~~~~
