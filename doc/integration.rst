@@ -71,11 +71,13 @@ builder that it is a clock sink with this latency.
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asynchronous in assertion and pass a two-flop
-synchronizer in their own clock inside the block. Hold each low for at least
-5 ``pclk`` periods (50 ns). The block constrains them by ``set_max_delay
-1.0 ns -ignore_clock_latency`` from the pin to the first synchronizer stage,
-and the top's SDC must do the same. Lambent-BRP interface, section Resets,
+Both edges of ``rst_n`` and of ``presetn`` pass a two-flop synchronizer in
+their own clock inside the block, and every unit then resets synchronously
+from its own registered copy. The outputs keep their values until the clock
+has run three or four edges, so each clock must run while its reset is low.
+Hold each low for at least 5 ``pclk`` periods (50 ns). The block constrains
+them by ``set_max_delay 1.0 ns -ignore_clock_latency`` from the pin to the
+first synchronizer stage, and the top's SDC must do the same. Lambent-BRP interface, section Resets,
 gives what each reset does.
 
 Scan

@@ -108,6 +108,12 @@ settle     old sweep discarded, new begins  sweep discarded, to idle
 report     rejected and counted             ignored, the report completes
 =========  ===============================  =================================
 
+A start sampled at the first or second ``clk`` edge after the one that samples
+the field's last sample discards the sweep, and one sampled from the third
+edge on is rejected. A start sampled at the edge at which the MAC takes the
+word with ``fb_last`` is rejected, and one sampled at the next edge is
+accepted.
+
 A discarded sweep gives no report, and none of its measurements, including
 those still in the pipeline when it is discarded, enters a later ranking or the
 metric table. Samples in the cycle that carries a message belong to the new
@@ -154,7 +160,7 @@ events come closer together than their latencies, their pulses can merge, and
 ``awv_idx`` ends at the value of the last one.
 Latencies count ``clk`` edges, from the edge that samples the message or the
 sample at the pins to the edge that sets ``awv_valid``. ``awv_idx`` holds its
-value between events.
+value between events. ``rst_n`` sets ``awv_idx`` to 0 without ``awv_valid``.
 
 Channel estimate
 ----------------
@@ -207,7 +213,8 @@ Bits       Field
 [1:0]      sweep type
 [14:8]     count (1 to 64)
 [19:16]    number of valid pairs (1 to 8)
-[31:24]    sequence number, counted per completed sweep from 1 after rst_n
+[31:24]    sequence number, counted per completed sweep from 1 after rst_n,
+           wraps from 255 to 0, like ``COUNTS.completed``
 [37:32]    ``rx_centre`` after this sweep
 [45:40]    ``tx_centre`` after this sweep
 [53:48]    window start ``W`` used
@@ -245,7 +252,8 @@ Address    Name            Type  Contents
 0x004      ``WINDOW``      RW    [5:0] window start W (0), [10:8] shift s (6)
 0x008      ``SCHEDULE``    RW    [5:0] sls_base (0), [13:8] rx_centre (0),
                                  [21:16] tx_centre (0), [24] load_centres (0)
-0x00C      ``COMMIT``      WO    any write commits the staging registers
+0x00C      ``COMMIT``      WO    any write commits the staging registers,
+                                 a read returns 0
 0x010      ``STATUS``      RO    see below
 0x014      ``COUNTS``      RO    [7:0] completed, [15:8] discarded,
                                  [23:16] rejected starts (each wraps at 256)
@@ -259,7 +267,8 @@ Address    Name            Type  Contents
                                  [23:0] metric
 =========  ==============  ====  ============================================
 
-Reset values are in parentheses. A shift above 6 is stored as 6.
+Reset values are in parentheses. A shift above 6 is stored as 6. Bits not
+listed read 0.
 
 ``STATUS``:
 
@@ -315,6 +324,8 @@ run while its reset is low.
 counters, results and the feedback interface. The configuration returns to its
 reset values and ``core_defaults`` is set. A report in progress is cut off:
 ``fb_valid`` falls within 4 cycles after ``rst_n`` falls, with no ``fb_last``.
+Words that the MAC takes before ``fb_valid`` falls are correct words of the
+cut-off report.
 A commit that is pending, or that is written while the core is in reset, is
 discarded (the write gets ``pslverr`` once ``core_reset`` is seen), and
 ``commit_pending`` clears. ``pclk`` state is unchanged, and the result
@@ -324,8 +335,9 @@ registers read 0 until the next report.
 the register copies. The core keeps running, with its configuration
 unchanged. A pending commit is discarded, and an APB reset never applies a
 commit. After ``presetn`` the register copies are refreshed from the core
-within 20 ``pclk`` cycles, including the last result. While the APB side is in
-reset, ``pready`` is low and no transfer completes.
+within 20 ``pclk`` cycles, including the last result. A transfer can still
+complete at the fourth ``pclk`` edge after ``presetn`` falls. After that, until
+the APB logic resumes, ``pready`` is low and no transfer completes.
 
 Minimum lengths, in functional mode:
 

@@ -219,9 +219,15 @@ last tap word written (before ``boundary``)      E0
 The last row adds the 6 edges from ``report_start`` to the header word at the
 pins (see Unit interfaces, Feedback). The header therefore leaves about 23
 edges after the last sample, against the limit of 400, which leaves the MAC's
-turnaround budget almost untouched. When the last slot is ranked before its
-boundary, which is usual for a small ``W``, the report starts within a few
-cycles of the boundary.
+turnaround budget almost untouched.
+
+The design does better than the contract. Even at ``W`` = 63 a slot's window
+ends at sample 589 of the slot's 640, so its last word reaches the tap store
+about 14 valid cycles before the slot's last sample, and the metric and the
+ranking take less than that. The last slot is therefore ranked before E0 for
+every ``W`` and offset, and ``report_busy`` is high from E0 + 3 on. A start
+sampled at E0 + 1 or E0 + 2 discards the sweep, and one sampled from E0 + 3 on
+is rejected, where the contract alone would allow either up to E0 + 17.
 
 Throughput
 ~~~~~~~~~~

@@ -52,14 +52,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.stage"]
 modes = ["func"]
-reason = "asynchronous core reset, asserted at once and released through a two-flop synchronizer"
+reason = "asynchronous core reset, whose falling and rising edges both pass a two-flop synchronizer in clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_preset_sync.stage"]
 modes = ["func"]
-reason = "asynchronous APB reset, asserted at once and released through a two-flop synchronizer"
+reason = "asynchronous APB reset, whose falling and rising edges both pass a two-flop synchronizer in pclk"
 
 [[crossing]]
 scheme = "reset"
