@@ -26,19 +26,6 @@ if {[catch {read_sdc $sdc_file} message]} {
 }
 say "$db_file with $sdc_file"
 
-# count the scan flops that the constraints hold in shift
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
-set held 0
-foreach pin [get_pins -of_objects $scan_flops -filter "name == SE"] {
-  if {[get_property $pin case_value] eq "1"} {
-    incr held
-  }
-}
-say "[llength $scan_flops] scan flops, $held with SE held at 1"
-if {[llength $scan_flops] == 0 || $held != [llength $scan_flops]} {
-  stop "not every scan flop shifts"
-}
-
 # list unclocked registers and unconstrained endpoints
 # Every line that check_setup prints names a fault, so any output fails.
 sta::redirect_string_begin
@@ -58,5 +45,18 @@ if {$findings ne ""} {
     say "  ... [expr {[llength $lines] - 20}] more lines"
   }
   stop "check_setup lists unclocked registers or unconstrained endpoints"
+}
+
+# count the scan flops whose SE the constraints hold at 1
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+set held 0
+foreach pin [get_pins -of_objects $scan_flops -filter "name == SE"] {
+  if {[sta::pin_sim_logic_value $pin] eq "1"} {
+    incr held
+  }
+}
+say "[llength $scan_flops] scan flops, $held with SE held at 1"
+if {[llength $scan_flops] == 0 || $held != [llength $scan_flops]} {
+  stop "not every scan flop shifts"
 }
 say "PASS: no unclocked register and no unconstrained endpoint"
