@@ -153,9 +153,14 @@ check_views: $(OUT)/views/brp_SS.lib
 	if [ $$status -eq 0 ]; then echo "check_views: PASS"; else echo "check_views: FAIL"; fi; \
 	exit $$status
 
-# the shift constraints on the final netlist: every register clocked and every endpoint constrained
-check_shift: $(OUT)/final.odb
-	$(OPENROAD) flow/check_shift.tcl 2>&1 | tee $(OUT)/logs/check_shift.log | grep "^check_shift"
+# the shift constraints and their written views on the final netlist: every register clocked and every endpoint constrained
+check_shift: $(OUT)/final.odb $(OUT)/views/brp_SS.lib
+	@status=0; \
+	for sdc in flow/constraints/brp_shift.sdc $(OUT)/views/brp_shift_SS.sdc $(OUT)/views/brp_shift_FF.sdc; do \
+	  $(RUN) SDC=$$sdc openroad -no_init -exit flow/check_shift.tcl > $(OUT)/logs/check_shift.$$(basename $$sdc .sdc).log 2>&1 || status=1; \
+	  grep "^check_shift" $(OUT)/logs/check_shift.$$(basename $$sdc .sdc).log || { echo "check_shift: $$sdc: no result"; status=1; }; \
+	done; \
+	exit $$status
 
 early: $(OUT)/4_place.odb
 	signoff run signoff/brp.toml --early $(OUT)/4_place.odb --out build/signoff/early
