@@ -210,3 +210,33 @@ of the written constraints was run once in a scratch copy of the script
 that kept the macro derates. It stopped with status 1 and wrote no SDC::
 
     Error: views.tcl, 121 views: the written constraints still use get_lib_cells
+
+Shift-mode constraint check
+---------------------------
+
+``flow/check_shift.tcl`` was run on the globally placed database of commit
+5e47573 (``4_1_global.odb``, scan chains stitched) with two shift SDC files.
+With the shift SDC of commit 5d2cc18, which holds the port ``scan_en`` at 1,
+it exited with status 1:
+
+.. code-block:: text
+
+    check_shift: 28038 timing endpoints
+    check_shift:   Warning: There are 18410 unconstrained endpoints.
+    check_shift:     scan_out[0]
+    check_shift:     chain[0].u_golay.a1[0][0]$_DFF_P_/D
+    check_shift:     chain[0].u_golay.a1[0][0]$_DFF_P_/SI
+    ...
+    check_shift: FAIL: check_setup lists unclocked registers or unconstrained endpoints
+
+With the shift SDC of commit 5e47573, which holds SE of each scan flop at 1
+and leaves ``scan_en`` free, it passed on the same database:
+
+.. code-block:: text
+
+    check_shift: 28059 timing endpoints
+    check_shift: 13525 scan flops, 13525 with SE held at 1
+    check_shift: PASS: no unclocked register and no unconstrained endpoint
+
+A shift view written from the same database by a scratch copy of
+``flow/views.tcl`` without the SPEF read gave the same pass.
