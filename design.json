@@ -67,7 +67,9 @@
       "+test=extremes",
       "+test=gaps",
       "+test=restart",
-      "+test=apb"
+      "+test=apb",
+      "+test=stale",
+      "+test=race"
     ]
   },
   "spec": "doc/spec.rst",

@@ -372,6 +372,69 @@ def reset(case):
                        for j, a in enumerate((22.0, 35.0, 16.0, 28.0))])
 
 
+def stale(case):
+    # put the main path at tap 3 of the window in force
+    def loud(subfields):
+        delay = case.engine.window + 3
+        return [[fullscale_subfield(delay, 1, 1) for _ in range(case.nch)]] * subfields
+
+    def weak(key, subfields):
+        delay = case.engine.window + 3
+        return [case.channel_slot(("weak", key, j), 3.0 + 0.5 * j, (delay,), (1.0,), 0.4)
+                for j in range(subfields)]
+
+    # Pair a discarded full-scale field with the weak sweep that follows it.
+    # Each pair starts from rst_n, so that a fault in one leaves the next alone.
+    def placement(key, configuration, first, last):
+        case.engine.reset()
+        if configuration:
+            case.commit(*configuration)
+        kind, offset, subfields, stale_slot = first
+        lost = case.add(kind, offset, loud(subfields), complete=False, cut=stale_slot + 1)
+        kind, offset, subfields = last
+        result = case.add(kind, offset, weak(key, subfields))
+        expect(100 * max(result.metrics) < lost.metrics[stale_slot],
+               f"stale: the {key} sweep is not far weaker than the discarded slot")
+
+    # place them on the reset configuration, then on committed ones
+    short_gap = (window_word(44, 6), schedule_word(sls_base=9, rx_centre=1, load_centres=True))
+    middle = (window_word(20, 5), schedule_word(sls_base=40, rx_centre=7, tx_centre=62, load_centres=True))
+    placement("long gap", None, (SLS, 0, 2, 0), (SLS, 0, 2))
+    placement("aborts", None, (SLS, 0, 2, 0), (SLS, 0, 2))
+    placement("short gap", short_gap, (SLS, 246, 3, 1), (TX_BRP, 71, 3))
+    placement("closest", middle, (RX_BRP, 33, 4, 2), (RX_BRP, 5, 3))
+    placement("eight", middle, (SLS, 100, 2, 0), (TX_BRP, 64, 4))
+    placement("beyond", middle, (SLS, 2, 3, 1), (SLS, 3, 1))
+    placement("open window", middle, (RX_BRP, 150, 2, 0), (SLS, 9, 2))
+
+
+def race(case):
+    old_window = window_word(5, 6)
+    old_schedule = schedule_word(sls_base=20, rx_centre=10, tx_centre=30, load_centres=True)
+    new_window = window_word(40, 2)
+    loaded = schedule_word(sls_base=60, rx_centre=50, tx_centre=3, load_centres=True)
+    kept = schedule_word(sls_base=60, rx_centre=50, tx_centre=3)
+
+    # put two paths in each window, so that both configurations rank on energy
+    def slot(kind, j, amplitude):
+        return case.channel_slot(("race", kind, j), amplitude, (6, 11, 43, 49), (1.0, 0.4, 0.8, 0.3), 1.0)
+
+    # each record starts from rst_n: the old configuration alone, then with the new one
+    for kind, amplitudes, schedules in ((TX_BRP, (3.0, 5.0, 4.0), (loaded, kept)),
+                                        (RX_BRP, (4.0, 3.0, 5.5), (loaded, kept)),
+                                        (SLS, (3.5, 4.5, 5.0), (loaded,))):
+        subfields = [slot(kind, j, amplitude) for j, amplitude in enumerate(amplitudes)]
+        reports = []
+        for schedule in (None,) + schedules:
+            case.engine.reset()
+            case.commit(old_window, old_schedule)
+            if schedule is not None:
+                case.commit(new_window, schedule)
+            reports.append(case.add(kind, 0, subfields).report)
+        expect(all(report[0] != reports[0][0] and report[1:9] != reports[0][1:9] for report in reports[1:]),
+               "race: the new configuration gives the old header or pair words")
+
+
 SCENARIOS = (
     ("workload", workload),
     ("impulse", impulse),
@@ -383,6 +446,8 @@ SCENARIOS = (
     ("discard", discard),
     ("restart", restart),
     ("reset", reset),
+    ("stale", stale),
+    ("race", race),
 )
 
 

@@ -86,6 +86,8 @@ package brp_tb_pkg;
     int          cycles;
     realtime     setup_time;
     realtime     done_time;
+    longint      setup_clk_edge;
+    longint      done_clk_edge;
   } apb_op_t;
 
   function automatic logic [11:0] pair_addr(input int rank);
@@ -459,10 +461,47 @@ package brp_tb_pkg;
   int         awv_aborts_seen = 0;
   int         awv_reports_seen = 0;
 
+  // Capture instead of expect, for a sweep that may run on either of two
+  // configurations. The run judges the events and words afterwards.
+  bit          capture_on = 1'b0;
+  bit          capture_done = 1'b0;
+  longint      captured_header_edge = -1;
+  longint      captured_awv_edge [$];
+  logic [5:0]  captured_awv_value [$];
+  logic [63:0] captured_words [$];
+  bit          captured_last [$];
+
+  function automatic void start_capture();
+    captured_awv_edge.delete();
+    captured_awv_value.delete();
+    captured_words.delete();
+    captured_last.delete();
+    captured_header_edge = -1;
+    capture_done = 1'b0;
+    capture_on = 1'b1;
+  endfunction
+
+  function automatic void stop_capture();
+    capture_on = 1'b0;
+  endfunction
+
+  // clk edges from a start message to its field's line 0, which then
+  // carries no message (0: the message comes with line 0)
+  int message_lead = 0;
+
+  function automatic void set_message_lead(input int cycles);
+    message_lead = cycles;
+  endfunction
+
+  // edge that samples the last line of each slot of the field being sent
+  longint slot_last_edges [$];
+
   function automatic void expect_awv(input awv_kind_e kind, input longint earliest,
                                      input longint latest, input longint sample_edge,
                                      input logic [5:0] value);
     awv_event_t entry;
+    if (capture_on)
+      return;
     entry.kind = kind;
     entry.earliest = earliest;
     entry.latest = latest;
@@ -591,8 +630,22 @@ package brp_tb_pkg;
     if (fb_valid !== 1'b1 && (fb_valid !== 1'b0 || fb_last !== 1'b0))
       fail($sformatf("fb_valid %b with fb_last %b", fb_valid, fb_last));
 
-    // report words in order
-    if (fb_valid === 1'b1 && !(core_in_reset && !report_armed)) begin
+    // report words in order, or captured for the run to judge
+    if (capture_on && fb_valid === 1'b1 && !core_in_reset) begin
+      if (captured_header_edge < 0) begin
+        captured_header_edge = core_edges;
+        report_header_time = $realtime;
+      end
+      if (fb_ready === 1'b1) begin
+        captured_words.push_back(fb_data);
+        captured_last.push_back(fb_last);
+        progress_edge = core_edges;
+        if (fb_last === 1'b1) begin
+          capture_done = 1'b1;
+          report_done_edge = core_edges + 1;
+        end
+      end
+    end else if (fb_valid === 1'b1 && !(core_in_reset && !report_armed)) begin
       if (!report_armed) begin
         fail($sformatf("unexpected feedback word %h (fb_last %b)", fb_data, fb_last));
       end else begin
@@ -662,7 +715,13 @@ package brp_tb_pkg;
       return;
     end
 
-    if (awv_valid === 1'b1) begin
+    if (awv_valid === 1'b1 && capture_on) begin
+      captured_awv_edge.push_back(core_edges);
+      captured_awv_value.push_back(awv_idx);
+      progress_edge = core_edges;
+      awv_last_value = awv_idx;
+      awv_value_known = 1'b1;
+    end else if (awv_valid === 1'b1) begin
       matched = 1'b0;
       while (awv_queue.size() > 0) begin
         head = awv_queue[0];
@@ -797,6 +856,7 @@ package brp_tb_pkg;
         paddr = apb_ops[i].addr;
         pwdata = apb_ops[i].write ? apb_ops[i].wdata : rand32();
         apb_ops[i].setup_time = $realtime;
+        apb_ops[i].setup_clk_edge = core_edges;
         apb_setups++;
         setup_edge = apb_edges + 1;
         deadline = (setup_edge > apb_accept_edge ? setup_edge : apb_accept_edge) + APB_TRANSFER_LIMIT - 1;
@@ -812,6 +872,7 @@ package brp_tb_pkg;
             done = 1'b1;
           end
         end
+        apb_ops[i].done_clk_edge = core_edges + 1;
         apb_ops[i].rdata = prdata;
         apb_ops[i].error = pslverr;
         apb_ops[i].cycles = int'(apb_edges + 2 - setup_edge);
@@ -842,6 +903,8 @@ package brp_tb_pkg;
       op.cycles = 0;
       op.setup_time = 0;
       op.done_time = 0;
+      op.setup_clk_edge = 0;
+      op.done_clk_edge = 0;
       apb_ops.push_back(op);
     endfunction
 
@@ -990,6 +1053,14 @@ package brp_tb_pkg;
       sender_stop = 1'b0;
     endfunction
 
+    // a start sampled at drive_edge
+    static function void note_start(input int rec);
+      field_message_edge = drive_edge;
+      discard_pending_awv(drive_edge);
+      expect_awv(AWV_START, drive_edge + 1, drive_edge + AWV_START_LIMIT, drive_edge, rec_awv(rec, 0));
+      sweep_running = 1'b1;
+    endfunction
+
     // Send lines 0 to last_line of a record with message on line 0, and expect
     // the AWV events that the message's count gives. Stops at a reset.
     static task send_field(input int rec, input logic [15:0] message, input int last_line,
@@ -1007,6 +1078,7 @@ package brp_tb_pkg;
       slot_line = slot_last_line(offset, 0);
       field_last_edge = -1;
       field_slots_done = 0;
+      slot_last_edges.delete();
       release_sender();
       sweep_number++;
       if (arm)
@@ -1029,12 +1101,19 @@ package brp_tb_pkg;
         end
         if (sender_stop)
           return;
-        drive_cycle(1'b1, sample_mem[base + line], line == 0, message);
-        if (line == 0) begin
-          field_message_edge = drive_edge;
-          discard_pending_awv(drive_edge);
-          expect_awv(AWV_START, drive_edge + 1, drive_edge + AWV_START_LIMIT, drive_edge, rec_awv(rec, 0));
-          sweep_running = 1'b1;
+
+        // a message with a lead goes out alone, in a cycle without samples
+        if (line == 0 && message_lead > 0) begin
+          drive_cycle(1'b0, '0, 1'b1, message);
+          note_start(rec);
+          drive_idle(message_lead - 1);
+          if (sender_stop)
+            return;
+          drive_cycle(1'b1, sample_mem[base], 1'b0, message);
+        end else begin
+          drive_cycle(1'b1, sample_mem[base + line], line == 0, message);
+          if (line == 0)
+            note_start(rec);
         end
         while (slot < count && line == slot_line) begin
           if (slot < count - 1) begin
@@ -1047,6 +1126,7 @@ package brp_tb_pkg;
               expect_awv(AWV_REPORT, -1, -1, drive_edge, rec_awv(rec, count));
             end
           end
+          slot_last_edges.push_back(drive_edge);
           slot++;
           field_slots_done = slot;
           slot_line = slot_last_line(offset, slot);

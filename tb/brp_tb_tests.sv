@@ -12,6 +12,10 @@ package brp_tb_tests;
   bit discard_by_next = 1'b1;
   int restart_offsets [$];
 
+  // pclk phases, as fractions of a clk period after a clk edge, one in each
+  // range that the seed can choose
+  real race_phases [4] = '{0.07, 0.30, 0.58, 0.80};
+
   class tests;
 
     // -------------------------------------------------------------------------
@@ -1220,6 +1224,369 @@ package brp_tb_tests;
     endtask
 
     // -------------------------------------------------------------------------
+    // stale
+
+    // Discard a full-scale field while its stale slot's window is still in the
+    // pipeline, then send messages with rx_valid low and the weak sweep of the
+    // next record. Edges count from window_edge, the edge that samples the
+    // line with the stale slot's last window sample. The field is sent up to
+    // tail lines after that line (before it if negative), the messages go out
+    // at the edges given and the last start at start_edge, and the weak
+    // field's line 0 is sampled at resume_edge.
+    static task stale_placement(input int first, input int tail, input int edges [$],
+                                input logic [15:0] messages [$], input int start_edge,
+                                input int resume_edge, input string what);
+      int          last;
+      int          stale_slot;
+      int          window_line;
+      longint      window_edge;
+      bit          running;
+      logic [5:0]  sls_base;
+      logic [63:0] header;
+
+      last = first + 1;
+      stale_slot = rec_cut(first) - 1;
+      window_line = (message_offset(rec_message(first)) + 640 * stale_slot + 511 +
+                     int'(rec_window(first)[5:0]) + 15) >> 1;
+      sls_base = rec_schedule(last)[5:0];
+      bench::wait_idle(IDLE_MARGIN);
+      phase($sformatf("records %0d and %0d from rst_n: %s, slot %0d's window in the pipeline", first, last,
+                      what, stale_slot));
+      bench::fresh_core();
+      if (rec_commit(first))
+        bench::commit_config(rec_window(first), rec_schedule(first));
+
+      // send the full-scale field without gaps, so that line n is sampled at n edges after the message
+      gap_per_mille = 0;
+      bench::send_field(first, rec_message(first), window_line + tail, 1'b0);
+      window_edge = field_message_edge + longint'(window_line);
+      running = 1'b1;
+
+      // messages in cycles without samples
+      foreach (messages[i]) begin
+        logic [15:0] message;
+        message = messages[i];
+        if (message[1:0] == 2'd3)
+          message[15:2] = 14'(rand32());
+        bench::drive_idle(int'(window_edge + longint'(edges[i]) - drive_edge - 1));
+        bench::drive_cycle(1'b0, '0, 1'b1, message);
+        `CHECK(drive_edge == window_edge + longint'(edges[i]),
+               ("%s: message %0d at edge %0d, due at %0d", what, i, drive_edge,
+                window_edge + longint'(edges[i])))
+        if (message[1:0] == 2'd3) begin
+          if (running) begin
+            discard_pending_awv(drive_edge);
+            expect_awv(AWV_ABORT, drive_edge + 1, drive_edge + AWV_START_LIMIT, drive_edge, rx_centre_now);
+            count_discarded++;
+          end
+          running = 1'b0;
+        end else begin
+          if (running)
+            count_discarded++;
+          discard_pending_awv(drive_edge);
+          sweep_number++;
+          expect_awv(AWV_START, drive_edge + 1, drive_edge + AWV_START_LIMIT, drive_edge,
+                     message[1:0] == 2'd0 ? sls_base : rx_centre_now);
+          running = 1'b1;
+        end
+      end
+
+      // the weak sweep, its start alone and its field after the gap
+      bench::drive_idle(int'(window_edge + longint'(start_edge) - drive_edge - 1));
+      if (running)
+        count_discarded++;
+      set_message_lead(resume_edge - start_edge);
+      gap_per_mille = 120;
+      bench::play_reported(last);
+      set_message_lead(0);
+      `CHECK(field_message_edge == window_edge + longint'(start_edge),
+             ("%s: last start at edge %0d, due at %0d", what, field_message_edge,
+              window_edge + longint'(start_edge)))
+      header = rec_report(last, 0);
+      phase($sformatf("report of record %0d: %0d pairs, rank 0 slot %0d, metric %0d", last, header[19:16],
+                      rec_report(last, 1)[53:48], rec_report(last, 1)[23:0]));
+      bench::check_after_report(last);
+    endtask
+
+    static task test_stale();
+      load_case("stale");
+      `CHECK(rec_total == 14, ("stale scenario holds %0d records, 14 expected", rec_total))
+      table_mode = 1;
+
+      // long gap, four starts 40 cycles apart
+      stale_placement(0, 2, '{4, 44, 84}, '{16'h0004, 16'h0004, 16'h0004}, 124, 205,
+                      "long gap, four starts");
+      stale_placement(2, 2, '{4, 44, 84}, '{16'h0003, 16'h0004, 16'h0003}, 124, 205,
+                      "long gap, abort, start, abort, start");
+
+      // short gap, four starts at the minimum spacing
+      stale_placement(4, 3, '{5, 9, 13}, '{16'hBE09, 16'h0C08, 16'h9C04}, 17, 22,
+                      "18-cycle gap, four starts 4 cycles apart");
+
+      // messages from the cycle after the window, field right after the last start
+      stale_placement(6, 0, '{1, 5, 9}, '{16'h0003, 16'h0004, 16'hC802}, 13, 14,
+                      "abort in the next cycle, three starts 4 cycles apart");
+
+      // eight messages, one of them an abort in idle
+      stale_placement(8, 8, '{9, 13, 20, 31, 35, 60, 64}, '{16'h1111, 16'h0003, 16'h00FC, 16'h0003,
+                      16'h0003, 16'hFE06, 16'h0100}, 70, 100, "eight messages after 8 more lines");
+
+      // the stale slot beyond the count of the last sweep
+      stale_placement(10, 3, '{5, 9, 13}, '{16'h0004, 16'h0003, 16'h0008}, 17, 22,
+                      "stale slot 1, last sweep of one subfield");
+
+      // the window still open when the samples stop
+      stale_placement(12, -6, '{4, 14, 24}, '{16'h0004, 16'h0004, 16'h0003}, 34, 37,
+                      "window open, 6 lines short");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // race
+
+    // phase of the pclk edges against clk, read at an APB drive point
+    static function real pclk_fraction();
+      real edges;
+      edges = ($realtime - 0.2 * pclk_period_ns - 1.0) / clk_period_ns;
+      return edges - $floor(edges);
+    endfunction
+
+    // Move the pclk edges to fraction of a clk period by stretching one pclk
+    // cycle while both sides are quiet.
+    static task move_pclk_phase(input real fraction);
+      real delta;
+      apb_lock.get(1);
+      @(posedge apb_drive);
+      delta = fraction - pclk_fraction();
+      if (delta < 0.0)
+        delta = delta + 1.0;
+      set_pclk_period(10.0 + delta * clk_period_ns);
+      @(posedge apb_drive);
+      set_pclk_period(10.0);
+      @(posedge apb_drive);
+      phase($sformatf("pclk edges now %0.2f of a clk period after clk edges", pclk_fraction()));
+      apb_lock.put(1);
+    endtask
+
+    static function string awv_list(input int rec);
+      string text;
+      text = "";
+      for (int i = 0; i <= rec_count(rec); i++) begin
+        if (i > 0)
+          text = {text, " "};
+        text = {text, $sformatf("%0d", rec_awv(rec, i))};
+      end
+      return text;
+    endfunction
+
+    static function string captured_awv_list();
+      string text;
+      text = "";
+      foreach (captured_awv_value[i]) begin
+        if (i > 0)
+          text = {text, " "};
+        text = {text, $sformatf("%0d at %0d", captured_awv_value[i], captured_awv_edge[i])};
+      end
+      return text;
+    endfunction
+
+    // First difference between the captured sweep and record rec, or "".
+    static function string race_difference(input int rec, input longint message_edge);
+      int count;
+      count = rec_count(rec);
+      if (captured_awv_value.size() != count + 1)
+        return $sformatf("%0d awv events, %0d due", captured_awv_value.size(), count + 1);
+      for (int i = 0; i <= count; i++) begin
+        longint earliest;
+        longint latest;
+        if (i == 0) begin
+          earliest = message_edge + 1;
+          latest = message_edge + AWV_START_LIMIT;
+        end else if (i < count) begin
+          earliest = slot_last_edges[i - 1] + AWV_BOUNDARY_LATENCY;
+          latest = earliest;
+        end else begin
+          earliest = captured_header_edge;
+          latest = earliest;
+        end
+        if (captured_awv_value[i] !== rec_awv(rec, i) || captured_awv_edge[i] < earliest ||
+            captured_awv_edge[i] > latest)
+          return $sformatf("awv event %0d: awv_idx %0d at edge %0d, due %0d at edges %0d to %0d", i,
+                           captured_awv_value[i], captured_awv_edge[i], rec_awv(rec, i), earliest, latest);
+      end
+      if (captured_words.size() != REPORT_WORDS)
+        return $sformatf("%0d report words, %0d due", captured_words.size(), REPORT_WORDS);
+      for (int i = 0; i < REPORT_WORDS; i++) begin
+        if (captured_words[i] !== rec_report(rec, i) || captured_last[i] !== (i == REPORT_WORDS - 1))
+          return $sformatf("report word %0d: %h last %b, due %h", i, captured_words[i], captured_last[i],
+                           rec_report(rec, i));
+      end
+      if (captured_header_edge - slot_last_edges[count - 1] > FEEDBACK_LIMIT)
+        return $sformatf("header %0d edges after the last sample",
+                         captured_header_edge - slot_last_edges[count - 1]);
+      return "";
+    endfunction
+
+    // One sweep of record old_rec's field, with pready of the commit of new_rec's
+    // configuration raised rel clk edges before the edge that samples the
+    // start (after it if negative). The events, words and registers must all
+    // come from one of the two records. Gives 0 for old, 1 for new and -1 for
+    // neither.
+    static task race_once(input int old_rec, input int new_rec, input int rel, input bit registers,
+                          input string what, output int outcome, output longint seen_rel);
+      bit          error;
+      longint      latency;
+      longint      base;
+      longint      target;
+      longint      cycle;
+      int          lead;
+      int          chosen;
+      apb_op_t     commit_op;
+      string       difference [2];
+
+      // the configuration in force, and the commit's setup-to-completion time
+      bench::fresh_core();
+      bench::expect_write(ADDR_WINDOW, rec_window(old_rec), 1'b0, "race, old WINDOW");
+      bench::expect_write(ADDR_SCHEDULE, rec_schedule(old_rec), 1'b0, "race, old SCHEDULE");
+      bench::apb_write(ADDR_COMMIT, rand32(), error);
+      latency = apb_ops[0].done_clk_edge - apb_ops[0].setup_clk_edge;
+      `CHECK(error === 1'b0, ("%s: commit of the old configuration refused", what))
+      bench::wait_commit_applied();
+      bench::load_centres(rec_schedule(old_rec));
+      bench::expect_write(ADDR_WINDOW, rec_window(new_rec), 1'b0, "race, new WINDOW");
+      bench::expect_write(ADDR_SCHEDULE, rec_schedule(new_rec), 1'b0, "race, new SCHEDULE");
+
+      // Start the commit lead pclk cycles from an APB drive point, and the
+      // message rel edges after the pclk edge that raises pready, one pclk
+      // cycle before the edge that completes the write.
+      start_capture();
+      apb_lock.get(1);
+      @(posedge apb_drive);
+      apb_lock.put(1);
+      base = core_edges;
+      cycle = longint'(pclk_period_ns / clk_period_ns);
+      lead = 1;
+      while (longint'(lead) * cycle + latency - cycle + longint'(rel) < 3)
+        lead++;
+      target = base + longint'(lead) * cycle + latency - cycle + longint'(rel);
+      gap_per_mille = 0;
+      fork
+        begin
+          repeat (lead - 1)
+            @(posedge apb_drive);
+          bench::apb_write(ADDR_COMMIT, rand32(), error);
+          commit_op = apb_ops[0];
+          `CHECK(error === 1'b0, ("%s: racing commit refused", what))
+        end
+        begin
+          while (core_edges < target - 2)
+            @(posedge core_drive);
+          bench::send_field(old_rec, rec_message(old_rec), rec_lines(old_rec) - 1, 1'b0);
+        end
+      join
+      // the interface does not fix the commit's wait states, so a change only moves the point
+      seen_rel = field_message_edge - (commit_op.done_clk_edge - cycle);
+      if (seen_rel != longint'(rel))
+        phase($sformatf("%s: pready %0d edges before the start, %0d planned", what, seen_rel, rel));
+
+      // the report, then the commit once the core is idle
+      while (!capture_done && core_edges < field_last_edge + FEEDBACK_LIMIT + 2 * REPORT_WORDS)
+        @(posedge core_sample);
+      bench::wait_core(IDLE_MARGIN);
+      bench::wait_commit_applied();
+      bench::wait_core(IDLE_MARGIN);
+      stop_capture();
+
+      difference[0] = race_difference(old_rec, field_message_edge);
+      difference[1] = race_difference(new_rec, field_message_edge);
+      chosen = difference[1] == "" ? 1 : difference[0] == "" ? 0 : -1;
+      checks++;
+      if (chosen < 0) begin
+        string text;
+        text = $sformatf("%s: pready %0d edges before the start: the sweep matches neither configuration. ",
+                         what, seen_rel);
+        text = {text, $sformatf("awv_idx seen %s, old %s, new %s. ", captured_awv_list(), awv_list(old_rec),
+                                awv_list(new_rec))};
+        text = {text, $sformatf("Header seen %h, old %h, new %h. ", captured_words.size() > 0 ?
+                                captured_words[0] : 64'hx, rec_report(old_rec, 0), rec_report(new_rec, 0))};
+        text = {text, $sformatf("Against the old: %s. Against the new: %s", difference[0], difference[1])};
+        fail(text);
+        outcome = -1;
+        return;
+      end
+      outcome = chosen;
+
+      // the result registers and TABLE of the configuration that ran
+      bench::complete_report(chosen == 1 ? new_rec : old_rec);
+      if (chosen == 0 && rec_schedule(new_rec)[24])
+        bench::load_centres(rec_schedule(new_rec));
+      if (registers)
+        bench::check_after_report(chosen == 1 ? new_rec : old_rec);
+    endtask
+
+    // Move pready from low edges before the start to high, in steps of one.
+    // The tallies are kept in an array, because Verilator folds a constant
+    // written to a scalar in this task into its later reads.
+    static task race_sweep(input int old_rec, input int new_rec, input int low, input int high,
+                           input string what);
+      int     outcome;
+      int     tally [5];
+      longint seen_rel;
+      string  pattern;
+
+      // sweeps on the old and new configuration, changes, register checks, last outcome
+      tally = '{0, 0, 0, 0, -1};
+      pattern = "";
+      phase($sformatf("%s: pready from %0d to %0d edges before the start", what, low, high));
+      for (int rel = low; rel <= high; rel++) begin
+        race_once(old_rec, new_rec, rel, rel == low || rel == high, what, outcome, seen_rel);
+        if (rel == low || rel == high)
+          tally[3]++;
+
+        // check the registers again where the configuration changes
+        if (outcome >= 0 && tally[4] >= 0 && outcome != tally[4]) begin
+          tally[2]++;
+          phase($sformatf("%s: the %s configuration from pready %0d edges before the start", what,
+                          outcome == 1 ? "new" : "old", seen_rel));
+          race_once(old_rec, new_rec, rel, 1'b1, what, outcome, seen_rel);
+          tally[3]++;
+        end
+        if (outcome >= 0) begin
+          tally[outcome]++;
+          tally[4] = outcome;
+          pattern = {pattern, outcome == 1 ? "n" : "o"};
+        end else begin
+          pattern = {pattern, "x"};
+        end
+      end
+      phase($sformatf("%s: %0d sweeps on the old configuration, %0d on the new, %0d changes (%s)", what,
+                      tally[0], tally[1], tally[2], pattern));
+      phase($sformatf("%s: registers read after %0d sweeps", what, tally[3]));
+      `CHECK(tally[0] + tally[1] > 0, ("%s: no sweep ran on either configuration", what))
+    endtask
+
+    static task test_race();
+      load_case("race");
+      `CHECK(rec_total == 8, ("race scenario holds %0d records, 8 expected", rec_total))
+      table_mode = 1;
+
+      // TX-BRP over 20 edges either side, then both types near the start at every phase
+      move_pclk_phase(race_phases[0]);
+      race_sweep(0, 1, -20, 20, $sformatf("TX-BRP, load_centres, phase %0.2f", race_phases[0]));
+      foreach (race_phases[i]) begin
+        if (i > 0) begin
+          move_pclk_phase(race_phases[i]);
+          race_sweep(0, 1, -4, 4, $sformatf("TX-BRP, load_centres, phase %0.2f", race_phases[i]));
+        end
+        race_sweep(3, 4, -4, 4, $sformatf("RX-BRP, load_centres, phase %0.2f", race_phases[i]));
+      end
+
+      // SLS, and the controls with the centres left alone
+      race_sweep(6, 7, -4, 4, "SLS, load_centres");
+      race_sweep(0, 2, -4, 4, "TX-BRP, load_centres clear");
+      race_sweep(3, 5, -4, 4, "RX-BRP, load_centres clear");
+    endtask
+
+    // -------------------------------------------------------------------------
 
     static task run();
       case (test_name)
@@ -1232,6 +1599,8 @@ package brp_tb_tests;
         "gaps":     test_gaps();
         "restart":  test_restart();
         "apb":      test_apb();
+        "stale":    test_stale();
+        "race":     test_race();
         default:    fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
