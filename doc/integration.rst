@@ -98,7 +98,11 @@ Chain    Clock  Length
 =======  =====  ====================
 
 Shift at 100 MHz on both clocks (the ``shift`` mode). Tie ``scan_en`` to 0 in
-functional use.
+functional use. The shift views hold SE of every scan flop at 1, selected by
+its cell (``SDF*``), and time ``scan_en`` into the clock gates of both clocks
+against the 4.0 ns budget, so that the clock passes the gates. Keep that
+selection rather than a case value on ``scan_en``, which OpenSTA takes to stop
+the clock at every gate.
 
 Port budgets
 ------------

@@ -532,8 +532,17 @@ Mode    Clocks             ``scan_en``
 ======  =================  ====================================================
 func    clk 1 ns, pclk     held at 0 by case analysis
         10 ns
-shift   both 10 ns         held at 1 by case analysis
+shift   both 10 ns         free, timed into the ICGs like the other shift
+                           inputs, with SE of every scan flop held at 1
 ======  =================  ====================================================
+
+The shift mode holds the scan flops' SE pins rather than ``scan_en``,
+because OpenSTA passes no clock edge through an ICG whose SE or ENA is held
+at 1, and every register behind a gate would then go unclocked. The written
+shift views select those pins by their cell (``SDF*``), so a top that times
+scan with the netlist gets the same constraint. ``make check_shift`` fails
+on any unclocked register or unconstrained endpoint of the final netlist
+under the shift SDC and under both written shift views.
 
 The flow SDC leaves ``scan_en`` free so that the shift paths get hold
 repair. In func the scan ports get a constraint with a written reason,
