@@ -10,6 +10,11 @@ are blank until a run reaches global and detailed routing.
 ==========  =====  ============  ======  =======  =======  =========  ====  ======  ========================
 Run         NCH    Stage         WNS ps  TNS ps   Hold ps  Overflow   DRC   Cells   Record
 ==========  =====  ============  ======  =======  =======  =========  ====  ======  ========================
+retire      3      hold ECO      n/a     n/a      n/a      0          118   52,943  `retire <retire-run.rst>`_
+retire      3      detailed      0.0     0.0      -8.9     0          0     52,881  `retire <retire-run.rst>`_
+retire      3      global route  -2.2    -3.7     10.8     0          n/a   52,881  `retire <retire-run.rst>`_
+retire      3      clock tree    0.0     0.0      -3.6     n/a        n/a   49,504  `retire <retire-run.rst>`_
+retire      3      placement     0.0     0.0      n/a      n/a        n/a   43,457  `retire <retire-run.rst>`_
 wires-s1    3      detailed      n/a     n/a      n/a      0          59    53,028  `held wires <held-wires-run.rst>`_
 wires-d     3      sign-off      +30.4   0.0      +8.0     0          0     53,109  `held wires <held-wires-run.rst>`_
 wires-d     3      recovery      +30.4   0.0      +8.0     0          0     53,109  `held wires <held-wires-run.rst>`_

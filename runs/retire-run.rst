@@ -1,0 +1,123 @@
+Retire run
+==========
+
+This run was to lay out the RTL of commit 5e47573, which mends two faults of
+the RTL and one of the shift constraints, at the frozen outline, and to sign
+it off. It reached detailed routing with no violation and setup met, and
+stopped in the hold ECO, whose router left violations that it could not
+mend. No database of the mended RTL has passed the ECO, so the block, its
+views and the figures of the README are still those of build D of the
+held-wire run (commit 019e0e0), the RTL before the mends.
+
+Faults mended
+-------------
+
+A discarded sweep's measurement could enter a later sweep. The tap writer's
+window advanced only on valid samples, so a window that a gap in
+``rx_valid`` held open stayed open through any number of messages, and it
+wrote a word whenever its two-bit tag equalled the sweep tag. Four starts or
+aborts brought the tag round again, and the stale words were summed, ranked
+and reported as the new sweep's slot. The ingest now raises
+``message_retire`` in the cycle after every accepted start and every abort,
+which closes the tap writers' windows and drops every word and metric in the
+metric and ranking stages at once. The tags are gone (doc/spec.rst, Restarts
+and aborts).
+
+A commit with ``load_centres`` that the core applied in the cycle in which it
+accepted a start gave a sweep of two configurations: the new ``sls_base``,
+``W`` and ``s`` but the old centres for the start AWV and the pair indices,
+and the new centres loaded while the sweep ran. The sequencer now takes the
+committed centres at capture in that case (doc/spec.rst, Unit interfaces,
+Sequencer).
+
+The shift SDC held ``scan_en`` at 1, and OpenSTA passes no clock edge through
+an ICG whose SE is held at 1, so about two thirds of the registers were
+unclocked in shift, in the written shift views as well. The shift SDC now
+holds SE of every scan flop at 1 and times ``scan_en`` into the gates
+(doc/spec.rst, Scan).
+
+==================================  ===========================  ===========================
+Check                               Commit 5d2cc18               Commit 5e47573
+==================================  ===========================  ===========================
+bench run ``stale``                 BENCH FAIL at edge 1,439     BENCH PASS, 21,818 edges
+bench run ``race``                  BENCH FAIL at edge 39,632    BENCH PASS, 284,507 edges
+``make check_shift`` on the global  FAIL, 18,410 unconstrained   PASS, 28,059 endpoints,
+placement (flow/check_shift.tcl)    endpoints                    13,525 SE pins held at 1
+==================================  ===========================  ===========================
+
+The nine earlier bench runs pass on the mended RTL with the same edge counts
+as before, and ``make function`` (lock, design, bench, mutants, coverage)
+passes with the same six surviving mutants.
+
+Build E
+-------
+
+E is a clean clone of commit 5e47573 built into an empty build folder with
+``make views`` at the Makefile's thread counts, on this machine (15 cores),
+beside scratch work. It stopped after 98 minutes, in the first round of the
+hold ECO:
+
+=============  ======  ======  ========  ======  ============================
+Stage          Cells   WNS ps  Hold ps   DRC     Note
+=============  ======  ======  ========  ======  ============================
+placement      43,457  0.0     n/a       n/a     13,546 sequential
+clock tree     49,504  0.0     -3.6      n/a
+global route   52,881  -2.2    +10.8     n/a     no overflow
+detailed       52,881  0.0     -8.9 SS,  0       held pass 5,371 nets, 0
+                               -4.7 FF           violations
+hold ECO       52,943  n/a     n/a       118     stopped, below
+=============  ======  ======  ========  ======  ============================
+
+WNS and hold are the flow's own reports at SS, the detailed row's hold from
+the ECO's extraction. The ECO found 74 hold endpoints within its 8 ps margin
+(one violated, ``u_metric.rounded[1][72]`` SI at -8.85 ps), added 62 hold
+buffers and rerouted 346 nets. Its router then stopped twice on a pin that
+had no access point, and the third pass ended at 118 markers that 64 repair
+iterations did not change::
+
+    [ERROR DRT-1231] Pin u_ingest.remaining\[0\]$_SDFFE_PP0P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_metric.chain_term\[5\]\[39\]$_DFF_P_/SI does not have access point
+    eco: round 1, 118 violations left by the router, 118 markers in build/brp/5_eco.round1.drc
+    Error: eco.tcl, 296 eco: round 1, detailed route left violations, see build/brp/5_eco.round1.drc
+
+Trials on E's routed database
+-----------------------------
+
+Each trial ran flow/eco.sh on E's ``5_route.odb`` in a scratch folder, at
+12 routing threads, with one change to a scratch copy of ``flow/eco.tcl``.
+None was committed.
+
+===============================================================================  =======================================
+Change                                                                           Result of round 1
+===============================================================================  =======================================
+none (E again)                                                                   same stops, 118 markers
+route every signal net again at the first stop                                   110 markers after the full pass
+keep the held nets of the stopped cells                                          same stops, 118 markers
+two or three free sites beside each new cell                                     stopped on the same SE pin (not run on)
+hold buffers BUFx4 only, as the repairs before routing                           stopped on the same SE pin
+BUFx4, route every signal net again at the first stop                            160 markers after the full pass
+BUFx4, reroute the nets of every cell within 1 um and one row of a stopped cell  stopped on both pins, 171 markers
+BUFx4, reroute only the new cells' nets                                          stopped on another SE pin
+BUFx4, ``-min_access_points 10``                                                 stopped on the same SE pin
+===============================================================================  =======================================
+
+The ECO moved no placed cell and resized none; it only added the 62 buffers.
+The markers of the full passes lay within a few um of the new buffers (half
+of them within 2.5 um), on nets such as the scan enable's buffer tree, and
+the same markers came from the incremental pass. In ``5_route.odb`` every SE
+and SI pin of the 13,525 scan flops has a preferred access point, the
+stopped SE pin among them, so the router of the ECO session finds that
+stored point unusable beside the wires that it keeps. A full pass over every
+net in one go also fails, where the route stage, which routes the held nets
+first and the others after, ends at 0. The cause inside the router was not
+found.
+
+What was not done
+-----------------
+
+No later stage of the mended RTL was built: recovery, the final database,
+the views, ``make signoff`` and the own checks on the final layout, among
+them ``make check_shift`` on the final netlist and on the written shift
+views. The shift views' selection of the SE pins by cell was checked on E's
+global placement only, with a scratch copy of flow/views.tcl that left out
+the SPEF.
