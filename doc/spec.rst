@@ -532,8 +532,9 @@ Mode    Clocks             ``scan_en``
 ======  =================  ====================================================
 func    clk 1 ns, pclk     held at 0 by case analysis
         10 ns
-shift   both 10 ns         free, timed into the ICGs like the other shift
-                           inputs, with SE of every scan flop held at 1
+shift   both 10 ns         free, bounded to 1 ns from its pin into the ICGs
+                           of both clocks, with SE of every scan flop held
+                           at 1
 ======  =================  ====================================================
 
 The shift mode holds the scan flops' SE pins rather than ``scan_en``,

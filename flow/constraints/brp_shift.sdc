@@ -23,10 +23,9 @@ set_output_delay {*}$clk_arrival -max 4000 $core_outputs
 set_output_delay {*}$clk_arrival -min 0 $core_outputs
 
 # scan enable into the clock gates of both clocks
-set_input_delay {*}$clk_arrival -max 4000 [get_ports scan_en]
-set_input_delay {*}$clk_arrival -min 0 [get_ports scan_en]
-# Bound scan_en to one test period into both clocks, since the clock gates of pclk take it too.
-set_max_delay 10000 -from [get_ports scan_en]
+set_input_delay {*}$clk_arrival 0 [get_ports scan_en]
+# Bound scan_en to one core period from its pin, as the resets. It reaches the gates of pclk as well as those of clk.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
 
 # APB ports
 set_input_delay {*}$pclk_arrival -max 4000 [get_ports {psel penable pwrite paddr* pwdata*}]
