@@ -121,3 +121,8 @@ them ``make check_shift`` on the final netlist and on the written shift
 views. The shift views' selection of the SE pins by cell was checked on E's
 global placement only, with a scratch copy of flow/views.tcl that left out
 the SPEF.
+
+The shift SDC changed after build E (commit 1899183 bounds ``scan_en`` by
+``set_max_delay`` for the sign-off's limit of 1 ns on such bounds). The
+stages from global placement on hash all three SDC files, so a build of that
+commit redoes them although only the functional SDC steers the flow.
