@@ -89,7 +89,7 @@ $(OUT)/5_route.odb: $(OUT)/stamps/route
 	$(RUN) THREADS=$(DROUTE_THREADS) DROUTE_SEED=$(DROUTE_SEED) openroad -no_init -exit flow/route.tcl | tee $(OUT)/logs/5_route.log
 
 $(OUT)/stamps/eco: $(OUT)/5_route.odb flow/eco.sh flow/extract.tcl flow/eco.tcl flow/ports.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
-	$(call stamp,DROUTE_THREADS=$(DROUTE_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+	$(call stamp,DROUTE_THREADS=$(DROUTE_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_BUFFER_MARGIN=$(ECO_BUFFER_MARGIN))
 $(OUT)/5_eco.odb: $(OUT)/stamps/eco
 	$(RUN) DROUTE_THREADS=$(DROUTE_THREADS) flow/eco.sh
 

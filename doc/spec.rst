@@ -770,9 +770,11 @@ Hold is repaired at 5 ps after the tree, on placement wires, and at 12 ps
 after global route, on its estimated wires. On the first pass the worst hold
 at FF read -2.0 ps on this flow's own extraction and -6.0 ps at sign-off, so
 the ECO stage (``flow/eco.tcl``) works on the routed, extracted block. It
-repairs every hold path within 8 ps at SS and FF, places the new buffers with
-every other cell locked, reroutes the nets of the new and resized cells and of
-the cells beside them in their row, and fills the rows again.
+mends every hold path within 8 ps at SS and FF, first by swapping cells for
+their slower twins (below). Where a path stays below 4 ps, it adds buffers,
+places them with every other cell locked, reroutes the nets of the new and
+resized cells and of the cells beside them in their row, and fills the rows
+again.
 
 The margin at global route follows from the shift that detailed routing
 takes. On the closure rebuild at a margin of 5 ps, hold at FF moved by -1 ps
@@ -791,6 +793,36 @@ iteration rips up. The ECO then reroutes the nets of the cell that the
 message names and runs the router again, up to six times, and after that
 routes every signal net again on the kept guides. The incremental global
 route gets the layers and capacities of the global route stage.
+
+On the mended RTL (build E of runs/retire-run.rst) the buffer ECO stopped
+in its router on the scan enable and scan input pins of unchanged registers
+and left 118 markers beside its 62 new buffers, in nine variants. So the
+ECO now mends hold first by swapping a cell on a failing path for its
+slower twin, LVT to RVT or SLVT to LVT. The twins have the same footprint
+and pins, so no wire changes. Each failing path, worst first, offers the
+cells of its data path from the launching register on, and then its
+capturing register, whose slower twin can need less hold time. A swap
+stands if the worst setup slack at the cell's pins stays at 10 ps (or where
+it was, if lower), the hold slack at its inputs stays at the margin (or
+where it was), and the path's slack rises. Cells on port paths and on the
+leaf nets of the reference pins keep their flavour, as in leakage recovery.
+Up to four passes run, each timed in full again after it, since the
+incremental update after ``replace_cell`` misread the worst setup slack as
+-4,271 ps in a trial. Hold buffers and their reroute follow only for a path
+still below 4 ps (``ECO_BUFFER_MARGIN``), the most by which sign-off has
+read hold below this extraction. A path between 4 and 8 ps that no swap
+can lift is left to sign-off, and the rounds table says that the margin
+was not reached. In the trial on build E's routed database, 65 swaps of
+SDFHx1 from LVT to RVT took hold from -8.85 to 8.57 ps at SS and from
+-4.71 to 5.69 ps at FF, with setup at 24.30 ps as before, in two rounds of
+about two and a half minutes each. The remaining path, a scan input at
+5.69 ps at FF, already had both its registers swapped.
+
+The detailed router takes its layer range from the last
+``set_routing_layers``: the ECO's incremental global route sets M2 as the
+bottom signal layer, and the router then ran without M1 and V1, unlike the
+route stage. The ECO sets the route stage's range (M1 to M7) again before
+its detailed route. That alone did not end the stop at DRT-1231.
 
 The repair ended 3 to 9 ps short of its margin once the new wires were
 routed, so the stage works in rounds (``flow/eco.sh``). Each round extracts

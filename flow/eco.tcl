@@ -81,6 +81,199 @@ if {min($hold_slow, $hold_fast) >= $eco_hold_margin || !$repair} {
   exit
 }
 
+# Mend hold first with the slower twin of a cell on a failing path: LVT to RVT, or SLVT to LVT. The twins have
+# the same footprint and pins, so no net is routed again. A hold ECO that inserted buffers stopped in its router
+# on pins of unchanged cells (DRT-1231) and left markers beside the new buffers that 64 passes did not clear
+# (runs/retire-run.rst). A swap stands only if the worst setup slack at the cell's pins stays at the floor
+# (or where it was, if lower) and the hold slack at its input pins stays at the margin (or where it was).
+set swap_setup_floor 10.0
+set swap_passes 4
+proc pin_owner {pin} {
+  set inst [get_cells -quiet -of_objects $pin]
+  return [expr {$inst eq "" ? "" : [get_full_name $inst]}]
+}
+# Cells kept as they are: those on the leaf nets of the SDC's reference pins, whose load sets the clock arrival
+# that every port delay is taken from, and those on port paths, whose delays make the Liberty view's arcs.
+set swap_kept [dict create]
+foreach arrival {clk_arrival pclk_arrival} {
+  if {![info exists $arrival]} {
+    continue
+  }
+  set options [set $arrival]
+  set index [lsearch -exact $options -reference_pin]
+  if {$index >= 0} {
+    foreach pin [get_pins -of_objects [get_nets -of_objects [lindex $options $index+1]]] {
+      dict set swap_kept [pin_owner $pin] 1
+    }
+  }
+}
+foreach name $port_cells {
+  dict set swap_kept $name 1
+}
+proc slower_twin {master} {
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master match base]} {
+    set name ${base}_ASAP7_75t_R
+  } elseif {[regexp {^(.*)_ASAP7_75t_SL$} $master match base]} {
+    set name ${base}_ASAP7_75t_L
+  } else {
+    return ""
+  }
+  if {[regexp {^(DECAP|FILLER|TAPCELL|ICG)} $master] || [[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet */$name] 0]
+}
+# Worst slack of a kind (slack_max or slack_min) over a cell's pins other than a register's clock input,
+# inputs only when asked.
+proc cell_pin_slack {inst kind {inputs_only 0}} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin is_register_clock] || ($inputs_only && [get_property $pin direction] ne "input")} {
+      continue
+    }
+    set slack [get_property $pin $kind]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc swappable {inst} {
+  global swap_kept
+  set name [get_full_name $inst]
+  if {$name eq "" || [dict exists $swap_kept $name] || [regexp {^(clk|ICG)} $name]} {
+    return 0
+  }
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {[$db_inst isDoNotTouch] || [[$db_inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin is_register_clock]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[sta::is_clock $pin] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} {
+      return 0
+    }
+  }
+  return 1
+}
+# Endpoints within the margin at either corner, worst first, each with the cells of its worst path ahead of it.
+proc failing_endpoints {} {
+  global eco_hold_margin
+  set worst [dict create]
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max [expr {$eco_hold_margin - 0.001}]] {
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      set slack [get_property $path_end slack]
+      if {[dict exists $worst $endpoint] && [lindex [dict get $worst $endpoint] 0] <= $slack} {
+        continue
+      }
+      set cells {}
+      foreach point [get_property $path_end points] {
+        set owner [pin_owner [get_property $point pin]]
+        if {$owner ne "" && [lsearch -exact $cells $owner] < 0} {
+          lappend cells $owner
+        }
+      }
+      # The endpoint's own register comes last: its slower twin can need less hold time.
+      dict set worst $endpoint [list $slack $cells]
+    }
+  }
+  return [lsort -stride 2 -index {1 0} -real $worst]
+}
+set swapped [dict create]
+set swap_tried [dict create]
+for {set pass 1} {$pass <= $swap_passes} {incr pass} {
+  set failing [failing_endpoints]
+  set swapped_here 0
+  foreach {endpoint entry} $failing {
+    lassign $entry slack cells
+    foreach name $cells {
+      if {[get_property [get_pins $endpoint] slack_min] >= $eco_hold_margin} {
+        break
+      }
+      if {[dict exists $swap_tried $name]} {
+        continue
+      }
+      dict set swap_tried $name 1
+      set inst [get_cells $name]
+      set master [get_property $inst ref_name]
+      set twin [slower_twin $master]
+      if {$twin eq "" || ![swappable $inst]} {
+        continue
+      }
+      set cell_setup_before [cell_pin_slack $inst slack_max]
+      set cell_hold_before [cell_pin_slack $inst slack_min 1]
+      set endpoint_before [get_property [get_pins $endpoint] slack_min]
+      replace_cell $inst $twin
+      set cell_setup_after [cell_pin_slack $inst slack_max]
+      set cell_hold_after [cell_pin_slack $inst slack_min 1]
+      set endpoint_after [get_property [get_pins $endpoint] slack_min]
+      if {$cell_setup_after < min($swap_setup_floor, $cell_setup_before) || $cell_hold_after < min($eco_hold_margin, $cell_hold_before)
+          || $endpoint_after <= $endpoint_before} {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      dict set swapped $name [list $master [get_name $twin]]
+      incr swapped_here
+    }
+  }
+  # Time the design again in full, since the incremental update after the swaps misread the worst slacks.
+  sta::delays_invalid
+  lassign [worst_hold] hold_swap_slow hold_swap_fast
+  puts [format "eco: round %d, swap pass %d, %d endpoints within the margin before it, %d cells swapped, hold WNS %.2f ps at SS and %.2f ps at FF, setup WNS %.2f ps at SS" \
+    $round $pass [expr {[llength $failing] / 2}] $swapped_here $hold_swap_slow $hold_swap_fast [worst_setup]]
+  if {$swapped_here == 0 || min($hold_swap_slow, $hold_swap_fast) >= $eco_hold_margin} {
+    break
+  }
+}
+set swaps [dict size $swapped]
+set stream [open $out_dir/5_eco.round$round.swaps w]
+dict for {name masters} $swapped {
+  puts $stream "$name [join $masters { -> }]"
+}
+close $stream
+
+# With the margin reached by swaps alone, or every path above the buffer margin, the wires stay as they were.
+# Hold buffers, whose router failed on this grid, go in only for a path below eco_buffer_margin: the largest
+# amount by which sign-off has read hold below this extraction (runs/closure-run.rst).
+set eco_buffer_margin [expr {[info exists ::env(ECO_BUFFER_MARGIN)] ? $::env(ECO_BUFFER_MARGIN) : 4.0}]
+sta::delays_invalid
+lassign [worst_hold] hold_swap_slow hold_swap_fast
+set hold_swap [expr {min($hold_swap_slow, $hold_swap_fast)}]
+if {$hold_swap >= $eco_buffer_margin && $swaps == 0} {
+  puts [format "eco: round %d, no swap left to make and hold WNS %.2f ps is above the buffer margin of %.1f ps, database unchanged" \
+    $round $hold_swap $eco_buffer_margin]
+  write_summary short - - - -
+  report_stage 5_eco
+  write_db $out_dir/5_eco.odb
+  exit
+}
+if {$hold_swap >= $eco_buffer_margin} {
+  if {$hold_swap >= $eco_hold_margin} {
+    puts "eco: round $round, margin reached by $swaps swaps, no cell added and no net rerouted"
+  } else {
+    puts [format "eco: round %d, %d swaps, hold WNS %.2f ps is above the buffer margin of %.1f ps, no cell added and no net rerouted" \
+      $round $swaps $hold_swap $eco_buffer_margin]
+  }
+  write_summary repaired 0 $swaps 0 0
+  set stream [open $out_dir/5_eco.round$round.fingerprint w]
+  puts $stream "round $round: [db_fingerprint]"
+  set held_names $port_nets
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+      lappend held_names [$net getName]
+    }
+  }
+  puts $stream "round $round: [held_fingerprint $held_names]"
+  close $stream
+  write_db $out_dir/5_eco.round$round.odb
+  exit
+}
+
 # Note each cell's master and place, so that every net of a new, resized or moved cell can be rerouted.
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -220,6 +413,10 @@ global_route -end_incremental -congestion_report_file $congestion_report
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
   error "eco: incremental global route left congestion, see $congestion_report"
 }
+# Give the detailed router the layers of the route stage (flow/rc.tcl). The global route's range starts at
+# M2, and the router takes its bottom layer from it: with M1 and V1 out of its range it computed other access
+# points for the pins on M1 than the route stage did (DRT-1231 on pins of unchanged cells).
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # detailed route of the changed nets
 # A pin of an unchanged cell can be left without an access point (DRT-1231) once a ripup in a later
@@ -289,7 +486,7 @@ if {[file exists $drc_report]} {
   }
 }
 puts "eco: round $round, $violations violations left by the router, $markers markers in $drc_report"
-write_summary repaired $added [llength $changed] $rerouted [expr {max($violations, $markers)}]
+write_summary repaired $added [expr {[llength $changed] + $swaps}] $rerouted [expr {max($violations, $markers)}]
 if {$violations != 0 || $markers != 0} {
   write_db $out_dir/5_eco.round$round.odb
   error "eco: round $round, detailed route left violations, see $drc_report"
