@@ -112,6 +112,48 @@ net in one go also fails, where the route stage, which routes the held nets
 first and the others after, ends at 0. The cause inside the router was not
 found.
 
+Hold by slower twins
+--------------------
+
+Three more trials ran on the same database in scratch folders, at 8
+routing threads:
+
+* The route stage's layer range. The log of the route stage lists a default
+  via from V1 up, the ECO's from V2: the incremental global route's
+  ``set_routing_layers`` (M2 to M7) also set the detailed router's bottom
+  layer. With M1 to M7 set again before ``detailed_route`` the router still
+  stopped on the same SE pin, and its next pass began at 458 violations, so
+  the trial was stopped. The ECO keeps this setting (commit 56512d7), since
+  its router should use the layers of the route stage.
+* Slower twins before buffers, first version. The worst path, the scan
+  input of ``u_metric.rounded[1][72]``, has no cell between the launching
+  register's QN and SI; swapping that SDFHx1 from LVT to RVT raised its
+  clock-to-output at SS from 72.0 to 98.4 ps and its hold slack from -8.85
+  to 18.02 ps, with setup at the design's 24.30 ps. In the ECO session the
+  incremental update after the swaps read a worst setup slack of
+  -4,271 ps (TNS -242,089 ps), while ``find_timing_paths`` found no
+  negative path and ``report_checks`` none below 24.30 ps; after
+  ``sta::delays_invalid`` the figures were 24.30 ps setup, 8.57 ps hold at
+  SS and 4.63 ps at FF. The stage now times the design in full after each
+  pass.
+* The ECO of commit 56512d7 but for one variable's name (below), run by
+  ``flow/eco.sh`` with ``ECO_ROUNDS=3``:
+
+  ::
+
+      eco: round 1, swap pass 1, 67 endpoints within the margin before it, 63 cells swapped, hold WNS 8.57 ps at SS and 5.71 ps at FF, setup WNS 24.30 ps at SS
+      eco: round 1, swap pass 2, 3 endpoints within the margin before it, 2 cells swapped, hold WNS 8.57 ps at SS and 5.69 ps at FF, setup WNS 24.30 ps at SS
+      eco: round 1, 65 swaps, hold WNS 5.69 ps is above the buffer margin of 4.0 ps, no cell added and no net rerouted
+      eco: round 2, no swap left to make and hold WNS 5.69 ps is above the buffer margin of 4.0 ps, database unchanged
+      eco: result: margin of 8.0 ps not reached after 1 repair rounds (limit 3), hold WNS 8.57 ps at SS and 5.69 ps at FF, 1 paths within the margin, setup WNS 24.30 ps at SS
+
+  All 65 swaps were SDFHx1 from LVT to RVT, and the two rounds took 143 and
+  145 s. The path left within the margin is the same scan input, whose
+  launching and capturing registers were both swapped. The rounds table of
+  this trial printed 266.07 ps as round 1's setup slack: the swap loop had
+  reused the name of the variable that holds it, which the commit's copy
+  no longer does.
+
 What was not done
 -----------------
 
