@@ -13,6 +13,8 @@ OUT := build/brp$(if $(filter 3,$(NCH)),,-nch$(NCH))
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_COMMON := flow/config.tcl flow/open.tcl flow/report.tcl
 SDC := flow/constraints/brp_func.sdc flow/constraints/brp_shift.sdc flow/constraints/brp_common.sdc
+# the constraints that the stages read, so that a change to the shift mode rebuilds only the views
+FLOW_SDC := flow/constraints/brp_func.sdc flow/constraints/brp_common.sdc
 RUN := env OUT=$(OUT) NCH=$(NCH) THREADS=$(THREADS)
 OPENROAD := $(RUN) openroad -no_init -exit
 
@@ -58,48 +60,48 @@ $(OUT)/stamps/scan: $(OUT)/2_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) FOR
 $(OUT)/3_scan.odb: $(OUT)/stamps/scan
 	$(OPENROAD) flow/scan_swap.tcl | tee $(OUT)/logs/3_scan.log
 
-$(OUT)/stamps/global: $(OUT)/3_scan.odb $(OUT)/1_synth.sync flow/global_place.tcl flow/scan_stitch.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+$(OUT)/stamps/global: $(OUT)/3_scan.odb $(OUT)/1_synth.sync flow/global_place.tcl flow/scan_stitch.tcl flow/rc.tcl $(FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(OUT)/4_1_global.odb: $(OUT)/stamps/global
 	$(OPENROAD) flow/global_place.tcl | tee $(OUT)/logs/4_1_global.log
 
-$(OUT)/stamps/place: $(OUT)/4_1_global.odb flow/place.tcl flow/ports.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+$(OUT)/stamps/place: $(OUT)/4_1_global.odb flow/place.tcl flow/ports.tcl flow/rc.tcl $(FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(OUT)/4_place.odb: $(OUT)/stamps/place
 	$(OPENROAD) flow/place.tcl | tee $(OUT)/logs/4_place.log
 
-$(OUT)/stamps/cts_trial: $(OUT)/4_place.odb flow/cts_trial.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+$(OUT)/stamps/cts_trial: $(OUT)/4_place.odb flow/cts_trial.tcl flow/rc.tcl $(FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(OUT)/5_cts_trial.odb: $(OUT)/stamps/cts_trial
 	$(OPENROAD) flow/cts_trial.tcl | tee $(OUT)/logs/5_cts_trial.log
 
-$(OUT)/stamps/cts: $(OUT)/4_place.odb flow/cts.tcl flow/ports.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+$(OUT)/stamps/cts: $(OUT)/4_place.odb flow/cts.tcl flow/ports.tcl flow/rc.tcl $(FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(OUT)/5_cts.odb: $(OUT)/stamps/cts
 	$(OPENROAD) flow/cts.tcl | tee $(OUT)/logs/5_cts.log
 
-$(OUT)/stamps/grt: $(OUT)/5_cts.odb flow/global_route.tcl flow/ports.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+$(OUT)/stamps/grt: $(OUT)/5_cts.odb flow/global_route.tcl flow/ports.tcl flow/rc.tcl $(FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(call stamp,ROUTE_THREADS=$(ROUTE_THREADS))
 $(OUT)/5_1_grt.odb: $(OUT)/stamps/grt
 	$(RUN) THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/global_route.tcl | tee $(OUT)/logs/5_1_grt.log
 
-$(OUT)/stamps/route: $(OUT)/5_1_grt.odb flow/route.tcl flow/ports.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+$(OUT)/stamps/route: $(OUT)/5_1_grt.odb flow/route.tcl flow/ports.tcl flow/rc.tcl $(FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(call stamp,DROUTE_THREADS=$(DROUTE_THREADS) DROUTE_SEED=$(DROUTE_SEED))
 $(OUT)/5_route.odb: $(OUT)/stamps/route
 	$(RUN) THREADS=$(DROUTE_THREADS) DROUTE_SEED=$(DROUTE_SEED) openroad -no_init -exit flow/route.tcl | tee $(OUT)/logs/5_route.log
 
-$(OUT)/stamps/eco: $(OUT)/5_route.odb flow/eco.sh flow/extract.tcl flow/eco.tcl flow/ports.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+$(OUT)/stamps/eco: $(OUT)/5_route.odb flow/eco.sh flow/extract.tcl flow/eco.tcl flow/ports.tcl flow/rc.tcl $(FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(call stamp,DROUTE_THREADS=$(DROUTE_THREADS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_BUFFER_MARGIN=$(ECO_BUFFER_MARGIN))
 $(OUT)/5_eco.odb: $(OUT)/stamps/eco
 	$(RUN) DROUTE_THREADS=$(DROUTE_THREADS) flow/eco.sh
 
-$(OUT)/stamps/recover: $(OUT)/5_eco.odb flow/extract.tcl flow/recover.tcl flow/ports.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+$(OUT)/stamps/recover: $(OUT)/5_eco.odb flow/extract.tcl flow/recover.tcl flow/ports.tcl flow/rc.tcl $(FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(OUT)/5_recover.odb: $(OUT)/stamps/recover
 	$(RUN) DB=$(OUT)/5_eco.odb SPEF=$(OUT)/5_eco.spef openroad -no_init -exit flow/extract.tcl | tee $(OUT)/logs/5_recover.extract.log
 	$(OPENROAD) flow/recover.tcl | tee $(OUT)/logs/5_recover.log
 
-$(OUT)/stamps/final: $(OUT)/5_recover.odb flow/final.tcl flow/rc.tcl $(SDC) $(FLOW_COMMON) FORCE
+$(OUT)/stamps/final: $(OUT)/5_recover.odb flow/final.tcl flow/rc.tcl $(FLOW_SDC) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(OUT)/final.odb: $(OUT)/stamps/final
 	$(OPENROAD) flow/final.tcl | tee $(OUT)/logs/final.log

@@ -24,8 +24,11 @@ set_output_delay {*}$clk_arrival -min 0 $core_outputs
 
 # scan enable into the clock gates of both clocks
 set_input_delay {*}$clk_arrival 0 [get_ports scan_en]
-# Bound scan_en to one core period from its pin, as the resets. It reaches the gates of pclk as well as those of clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
+# Bound scan_en to one core period from its pin into the clock gates of both clocks, as the resets.
+# Name the gates' SE pins, since a bound from the pin alone also ends at the buffers ahead of the flops' SE pins,
+# which are held, and times the whole scan enable tree (2.3 ns at SS) against it.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en] -to [get_pins -of_objects $clock_gates -filter "name == SE"]
 
 # APB ports
 set_input_delay {*}$pclk_arrival -max 4000 [get_ports {psel penable pwrite paddr* pwdata*}]
