@@ -101,7 +101,8 @@ Shift at 100 MHz on both clocks (the ``shift`` mode). Tie ``scan_en`` to 0 in
 functional use. The shift views hold SE of every scan flop at 1, selected by
 its cell (``SDF*``), and leave ``scan_en`` free, so that the clock passes the
 gates. ``scan_en`` reaches the gates of both clocks, so it is bounded like the
-resets, by ``set_max_delay 1.0 ns -ignore_clock_latency`` from its pin. Keep that
+resets, by ``set_max_delay 1.0 ns -ignore_clock_latency`` from its pin to the
+SE pins of the clock gates (``ICG*``). Keep that
 selection rather than a case value on ``scan_en``, which OpenSTA takes to stop
 the clock at every gate.
 

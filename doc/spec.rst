@@ -545,6 +545,11 @@ scan with the netlist gets the same constraint. ``make check_shift`` fails
 on any unclocked register or unconstrained endpoint of the final netlist
 under the shift SDC and under both written shift views.
 
+The bound on ``scan_en`` names the SE pins of the 21 clock gates as its
+ends. A bound from the pin alone also ended at the buffers ahead of the
+scan flops' SE pins, which the mode holds, and timed the whole scan enable
+tree, 2.3 ns at SS, against 1 ns (build F, runs/retire-run.rst).
+
 The flow SDC leaves ``scan_en`` free so that the shift paths get hold
 repair. In func the scan ports get a constraint with a written reason,
 because SDFH keeps its SI timing checks in that mode too.
