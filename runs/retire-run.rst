@@ -154,6 +154,69 @@ routing threads:
   reused the name of the variable that holds it, which the commit's copy
   no longer does.
 
+Build F
+-------
+
+F is a clean clone of commit 81972f4 built with ``make views`` into an empty
+build folder. While its global route ran, the clone was moved to commit
+56512d7, which changes only the eco stage. The make of 81972f4 was stopped
+as the eco stage began and ``make views`` restarted on 56512d7, which found
+every stage before the ECO up to date. It took 64 minutes to the routed
+database and 20 more to the views.
+
+=============  ======  ======  ============  ======  ===========================
+Stage          Cells   WNS ps  Hold ps       DRC     Note
+=============  ======  ======  ============  ======  ===========================
+placement      43,457  0.0     n/a           n/a
+clock tree     49,504  0.0     -3.6          n/a
+global route   52,882  -2.2    +10.8         n/a     no overflow
+detailed       52,882  0.0     -8.1 SS,      0       held pass 5,371 nets, 0
+                               -4.3 FF               violations
+hold ECO       52,882  23.5    +10.2 SS,     0       64 swaps, no net rerouted
+                               +6.2 FF
+recovery       52,882  24.6    +17.0 SS,     0       RVT 60.0%
+                               +6.2 FF
+=============  ======  ======  ============  ======  ===========================
+
+The ECO's rounds table::
+
+    round   hold_SS  hold_FF  setup_SS  paths  added  changed   nets violations SS_after FF_after  minutes
+    1         -8.14    -4.33     23.51     75      0       64      0          0    10.22     6.19        3
+    result: margin of 8.0 ps not reached after 1 repair rounds (limit 3), hold WNS 10.22 ps at SS and 6.19 ps at FF, 1 paths within the margin, setup WNS 23.51 ps at SS
+
+The path left within the margin is the same scan input as on E, from
+``chain[1].u_golay.b6_low_line[0][173]`` to ``u_metric.rounded[1][72]``,
+both swapped to RVT. Its registers' clocks arrive about 70 ps apart.
+
+The Liberty views of F were committed (3b0e64b; the LEF was unchanged) and
+``SIGNOFF_ARGS=--record SIGNOFF_JOBS=8 make signoff`` ran in the clone at
+that commit, in 23 minutes. Every own check passed, ``check_shift`` on the
+final netlist and on both written shift views among them (28,321 endpoints,
+13,525 SE pins held at 1). The sign-off command failed one check::
+
+    FAIL  slack        33 of 36 items passed, 256 s
+            fail setup/shift/SS: -1.3123 ns (at least 0), scan_en to load_slew1759/Y; 137 of 28081 endpoints miss, by 69.21 ns in all
+            fail setup/shift/TT: -0.74631 ns (at least 0), scan_en to load_slew1759/Y; 100 of 28081 endpoints miss, by 23.21 ns in all
+            fail setup/shift/FF: -0.43884 ns (at least 0), scan_en to load_slew1759/Y; 48 of 28081 endpoints miss, by 6.347 ns in all
+
+The shift SDC's ``set_max_delay 1000 -ignore_clock_latency -from [get_ports
+scan_en]`` had no ends named. The scan flops' SE pins are held at 1 in that
+mode, so each path through the scan enable tree ended at the last buffer
+ahead of them as an internal path end, and the tree, a string of about 30
+BUFx24 and BUFx16f from repair, takes 2.3 ns at SS. Commit 0f8b286 names the
+SE pins of the 21 clock gates as the bound's ends. On F's final database the
+worst of those paths then reads +189.8 ps at SS (``report_checks``, scratch
+session), and ``signoff run --only slack,constrained,exceptions,sdc,clocks``
+on F with that SDC passed all five (``slack`` 36 of 36). The same commit lets the
+stages from global placement to final hash only the functional and common
+SDCs, which are the only ones they read, so that a change to the shift SDC
+rebuilds only the views.
+
+The rest of F's sign-off figures (func mode): setup +24.6 ps at SS, hold
++17.0 ps at SS and +6.19 ps at FF, IR drop 1.34% on VDD and 1.36% on VSS,
+106.0 mW at TT, 0 routing violations, DRC and LVS passing, ``rebuilt``
+passing on the committed views.
+
 What was not done
 -----------------
 

@@ -10,6 +10,13 @@ are blank until a run reaches global and detailed routing.
 ==========  =====  ============  ======  =======  =======  =========  ====  ======  ========================
 Run         NCH    Stage         WNS ps  TNS ps   Hold ps  Overflow   DRC   Cells   Record
 ==========  =====  ============  ======  =======  =======  =========  ====  ======  ========================
+retire-f    3      sign-off      +24.6   0.0      +6.2     0          0     52,882  `retire <retire-run.rst>`_
+retire-f    3      recovery      +24.6   0.0      +6.2     0          0     52,882  `retire <retire-run.rst>`_
+retire-f    3      hold ECO      +23.5   0.0      +6.2     0          0     52,882  `retire <retire-run.rst>`_
+retire-f    3      detailed      0.0     0.0      -8.1     0          0     52,882  `retire <retire-run.rst>`_
+retire-f    3      global route  -2.2    -3.7     10.8     0          n/a   52,882  `retire <retire-run.rst>`_
+retire-f    3      clock tree    0.0     0.0      -3.6     n/a        n/a   49,504  `retire <retire-run.rst>`_
+retire-f    3      placement     0.0     0.0      n/a      n/a        n/a   43,457  `retire <retire-run.rst>`_
 retire      3      hold ECO      n/a     n/a      n/a      0          118   52,943  `retire <retire-run.rst>`_
 retire      3      detailed      0.0     0.0      -8.9     0          0     52,881  `retire <retire-run.rst>`_
 retire      3      global route  -2.2    -3.7     10.8     0          n/a   52,881  `retire <retire-run.rst>`_
