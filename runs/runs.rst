@@ -5,12 +5,14 @@ Every run that decided something, newest first. Slack is at the SS corner
 with 5% OCV and 30 ps uncertainty, from the flow's own report at the stage
 reached, or from the sign-off command where the stage says so. Hold is the
 worst hold slack after the stage. Overflow and DRC
-are blank until a run reaches global and detailed routing.
+are blank until a run reaches global and detailed routing. The sign-off row
+of retire-f gives the shift mode's setup, which failed (runs/retire-run.rst);
+its functional setup was +24.6 ps.
 
 ==========  =====  ============  ======  =======  =======  =========  ====  ======  ========================
 Run         NCH    Stage         WNS ps  TNS ps   Hold ps  Overflow   DRC   Cells   Record
 ==========  =====  ============  ======  =======  =======  =========  ====  ======  ========================
-retire-f    3      sign-off      +24.6   0.0      +6.2     0          0     52,882  `retire <retire-run.rst>`_
+retire-f    3      sign-off      -1312   -69210   +6.2     0          0     52,882  `retire <retire-run.rst>`_
 retire-f    3      recovery      +24.6   0.0      +6.2     0          0     52,882  `retire <retire-run.rst>`_
 retire-f    3      hold ECO      +23.5   0.0      +6.2     0          0     52,882  `retire <retire-run.rst>`_
 retire-f    3      detailed      0.0     0.0      -8.1     0          0     52,882  `retire <retire-run.rst>`_
