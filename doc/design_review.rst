@@ -276,7 +276,10 @@ the run that showed it and the run that covers the fix.
        meets about 100 paths instead of 1,500, and a router stop on a pin
        without access reroutes the nets of the cell that it names.
      - The eco stage of the closure run: 8.05 ps at SS and 8.03 ps at FF
-       after three rounds, sign-off +8.0 ps (runs/closure-run.rst)
+       after three rounds, sign-off +8.0 ps (runs/closure-run.rst). On the
+       mended RTL the ECO swaps Vt before it buffers, and one scan input
+       stays at 6.2 ps at FF with both its registers swapped, sign-off
+       +6.2 ps (retire run, runs/retire-run.rst)
    * - P4
      - Timing-driven placement left an empty band across the west third.
      - Between the slices of chain 0 and chain 2, a band about 10 um tall
