@@ -76,6 +76,8 @@ set lines $header
 set expanded 0
 set scan_enable_line {set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]}
 set scan_enable_pins 0
+set gate_enable_line {set_max_delay %s -ignore_clock_latency -from [get_ports {scan_en}] -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]}
+set gate_enable_pins 0
 foreach line [split $raw "\n"] {
   if {[regexp {^current_design } $line]} {
     continue
@@ -86,6 +88,13 @@ foreach line [split $raw "\n"] {
       lappend lines $scan_enable_line
     }
     incr scan_enable_pins [llength $pins]
+    continue
+  }
+  # Select the clock gates' SE pins that end the bound on scan_en by their cell too.
+  if {[regexp {^set_max_delay -ignore_clock_latency\s+-from \[get_ports \{scan_en\}\]\s+-to \[list (.*)\] (\S+)$} $line -> pins value]} {
+    set gate_enable_line [format $gate_enable_line $value]
+    lappend lines $gate_enable_line
+    set gate_enable_pins [regexp -all {get_pins \{[^\}]+/SE\}} $pins]
     continue
   }
   # Drop the macro derates. They name library cells inside the block, which a top that reads the model lacks.
@@ -122,13 +131,17 @@ foreach line [split $raw "\n"] {
 # check that nothing inside the block is named
 set text [join $lines "\n"]
 foreach inner {get_pins get_cells get_nets get_lib_cells reference_pin} {
-  if {[string first $inner [string map [list $scan_enable_line ""] $text]] >= 0} {
+  if {[string first $inner [string map [list $scan_enable_line "" $gate_enable_line ""] $text]] >= 0} {
     error "views: the written constraints still use $inner"
   }
 }
 set scan_flops [llength [get_cells -hierarchical -filter "ref_name =~ SDF*"]]
 if {$mode eq "shift" && $scan_enable_pins != $scan_flops} {
   error "views: $scan_enable_pins SE pins held at 1 in shift, for $scan_flops scan flops"
+}
+set clock_gates [llength [get_cells -hierarchical -filter "ref_name =~ ICG*"]]
+if {$mode eq "shift" && $gate_enable_pins != $clock_gates} {
+  error "views: the bound on scan_en ends at $gate_enable_pins SE pins, for $clock_gates clock gates"
 }
 set sdc_file $views_dir/brp_${mode}_$suffix.sdc
 set stream [open $sdc_file w]
