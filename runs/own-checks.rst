@@ -240,3 +240,25 @@ and leaves ``scan_en`` free, it passed on the same database:
 
 A shift view written from the same database by a scratch copy of
 ``flow/views.tcl`` without the SPEF read gave the same pass.
+
+Shift views' selection of the scan enable bound
+-----------------------------------------------
+
+``flow/views.tcl`` rejects a written constraint that names anything inside
+the block, and checks that the shift view's bound on ``scan_en`` ends at
+every clock gate. On build G of the retire run (runs/retire-run.rst), the
+shift SDC of commit 0f8b286 named the 21 gates' SE pins, and ``make views``
+stopped on the first check::
+
+    Error: views.tcl, 128 views: the written constraints still use get_pins
+
+With commit ff7eb0f the bound goes out as one line selecting the gates' SE
+pins by cell. A scratch copy of the shift SDC that bounded ``scan_en`` into
+two of the gates only, on build F's final database, stopped the second
+check (exit status 1)::
+
+    Error: views.tcl, 145 views: the bound on scan_en ends at 2 SE pins, for 21 clock gates
+
+With a single gate the writer gives the pin without a list, and the first
+check stops instead. This was read from the output of ``write_sdc``, not
+run.
