@@ -259,6 +259,6 @@ check (exit status 1)::
 
     Error: views.tcl, 145 views: the bound on scan_en ends at 2 SE pins, for 21 clock gates
 
-With a single gate the writer gives the pin without a list, and the first
-check stops instead. This was read from the output of ``write_sdc``, not
-run.
+A bound into a single gate, which ``write_sdc`` may write without a list,
+was not run. The line would then stay as written, and the first check would
+stop instead.
