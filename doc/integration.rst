@@ -38,8 +38,8 @@ was computed with every strap held at the supply.
 
 The block's static drop, at 106.0 mW at TT and 0.7 V with the requirements'
 SRAM powers, read 1.34% on VDD (9.38 mV) and 1.36% on VSS (9.53 mV) in
-sign-off's ``ir`` check of build D of the held-wire run
-(runs/held-wires-run.rst), whose views views/ holds. The held-net run
+sign-off's ``ir`` check of build G of the retire run
+(runs/retire-run.rst), the mended RTL. The held-net run
 (runs/held-nets-run.rst), at 105.4 mW, read the same, worst at the metric
 table's SRAM on VDD and at chain 0's northwest regfile on VSS. Budget
 this on top of your own drop down to the M9 straps, so
@@ -57,13 +57,13 @@ south edge. Balance the top's clock to the block's insertion delay from the
 ======  =====================  ==========
 Corner  ``clk`` insertion      Skew
 ======  =====================  ==========
-SS      335.6 ps               36.0 ps
-TT      268.0 ps               29.9 ps
-FF      236.8 ps               33.6 ps
+SS      335.2 ps               42.6 ps
+TT      262.9 ps               30.6 ps
+FF      232.1 ps               31.1 ps
 ======  =====================  ==========
 
 These come from the project's clock script on the routed, extracted block
-of the port-buffer run (``make clock_report``), as the latest arrival at a
+of build G of the retire run (``make clock_report``), as the latest arrival at a
 register or SRAM clock pin. The Liberty models give the same latency through their clock-to-output
 and setup arcs. The LEF marks ``clk`` as a signal pin, so tell your tree
 builder that it is a clock sink with this latency.
@@ -84,7 +84,7 @@ Scan
 ----
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, shifted while
-``scan_en`` is 1. The lengths below are those of the port-buffer run's final
+``scan_en`` is 1. The lengths below are those of build G's final
 netlist, as the scan shift simulation flushed them. Chains 0 to 6 are on
 ``clk`` and chain 7 on ``pclk``, so no
 chain mixes clocks. The scan flops have only an inverting output, so a chain
@@ -93,7 +93,7 @@ of odd length returns its data inverted.
 =======  =====  ====================
 Chain    Clock  Length
 =======  =====  ====================
-0 to 6   clk    1,860 to 1,864 each
+0 to 6   clk    1,858 to 1,861 each
 7        pclk   511
 =======  =====  ====================
 
@@ -137,14 +137,14 @@ with the budgets above:
 ================================  ==========  ==========
 Inputs                            SS          FF
 ================================  ==========  ==========
-``rx_*``                          94.3 ps     37.9 ps
-``trn_*``                         53.1 ps     19.9 ps
-``fb_ready``                      46.4 ps     20.8 ps
-APB inputs                        77.7 ps     31.3 ps
-``scan_in`` (functional mode)     59.7 ps     31.2 ps
+``rx_*``                          85.4 ps     35.7 ps
+``trn_*``                         40.9 ps     20.3 ps
+``fb_ready``                      49.5 ps     31.0 ps
+APB inputs                        100.4 ps    45.8 ps
+``scan_in`` (functional mode)     51.8 ps     29.8 ps
 ================================  ==========  ==========
 
-These are the routed block of the port-buffer run, as ``make check_views``
+These are the routed block of build G of the retire run, as ``make check_views``
 times it (build/brp/check_views/block_SS.txt and block_FF.txt). ``rst_n`` and ``presetn`` are bounded by their ``set_max_delay``
 and have no hold check.
 
@@ -230,10 +230,10 @@ output setup   +0.6         0.0         +0.6         0.0
 output hold    +20.0        0.0         +11.6        0.0
 =============  ===========  ==========  ===========  ==========
 
-On the port-buffer run's views, which views/ holds, the largest difference
+On the views of the retire run's builds F and G, the largest difference
 after the fold was again 0.0 ps in every row at SS and FF, over 542 port
-checks a corner (runs/port-buffers-run.rst). Before the fold, the raw models
-of that run gave up to 278.7 ps more input setup slack and 24.9 ps more
+checks a corner (runs/retire-run.rst). Before the fold, the raw models
+of that run gave up to 286.9 ps more input setup slack and 22.0 ps more
 output hold slack than the block at SS, as ``flow/fold_ocv.tcl`` prints
 them. Where the raw input setup went so far above the block's was not
 traced.

@@ -1,13 +1,14 @@
 Retire run
 ==========
 
-This run was to lay out the RTL of commit 5e47573, which mends two faults of
-the RTL and one of the shift constraints, at the frozen outline, and to sign
-it off. It reached detailed routing with no violation and setup met, and
+This run lays out the RTL of commit 5e47573, which mends two faults of the
+RTL and one of the shift constraints, at the frozen outline, and signs it
+off. Build E reached detailed routing with no violation and setup met, and
 stopped in the hold ECO, whose router left violations that it could not
-mend. No database of the mended RTL has passed the ECO, so the block, its
-views and the figures of the README are still those of build D of the
-held-wire run (commit 019e0e0), the RTL before the mends.
+mend. The ECO was then changed to mend hold by swapping cells for their slower
+Vt twins, which keeps every wire. Build F passed the ECO and failed sign-off
+on one constraint of the shift mode, and build G, with that constraint
+mended, is the signed-off block.
 
 Faults mended
 -------------
@@ -217,17 +218,60 @@ The rest of F's sign-off figures (func mode): setup +24.6 ps at SS, hold
 106.0 mW at TT, 0 routing violations, DRC and LVS passing, ``rebuilt``
 passing on the committed views.
 
+Build G
+-------
+
+G is a clean clone of commit 0f8b286 built with ``make views`` into an empty
+build folder. Since that commit changed the stages' stamps, every stage ran
+again, and each stage's fingerprint from the scan netlist to the final
+database equalled F's, as did the ECO's rounds table (64 swaps, hold
+10.22 ps at SS and 6.19 ps at FF after them). It reached the final GDS in
+79 minutes and then stopped writing the shift views::
+
+    Error: views.tcl, 128 views: the written constraints still use get_pins
+
+The new bound named the clock gates' SE pins one by one, which the views'
+check against inner references rejects. Commit ff7eb0f writes the bound
+with its ends selected by cell, as the SE case line already was, and checks
+that it ends at every clock gate (runs/own-checks.rst). The clone was moved
+to that commit, which changes only ``flow/views.tcl``, and
+``SIGNOFF_ARGS=--record SIGNOFF_JOBS=8 make signoff`` found every stage up
+to the GDS current, wrote the views again and ran the checks. Its LEF and
+both Liberty views equal F's byte for byte, which views/ holds.
+
+The sign-off run took 30 minutes with the views, beside a CI run::
+
+    SIGNOFF PASS brp: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    signoff: own checks open: none
+    signoff: own checks failed: none
+
+``lock`` is not applicable in a clone outside the project's folder, where
+no lock lies beside it. Every own check passed: the scan shift simulation
+(chains of 1,858 to 1,861 on ``clk`` and 511 on ``pclk``), the clock report
+(335.2 ps insertion and 42.6 ps skew at SS), the Vt mix (SLVT 1.7%, RVT
+60.0%), no register with a constant data input, the views against the
+routed block (0 of 542 port checks off by more than 5 ps at either corner)
+and ``check_shift`` on the final netlist and both written shift views
+(28,321 endpoints, 13,525 SE pins held). The sign-off figures:
+
+==========================  ===============================================
+Figure                      Build G
+==========================  ===============================================
+setup, func                 +24.6 ps at SS, +139.2 ps at TT, +189.1 ps at FF
+hold, func                  +17.0 ps at SS, +12.2 ps at TT, +6.2 ps at FF
+setup, shift                +190.8 ps at SS (scan_en into the clock gates)
+IR drop                     1.34% on VDD (9.38 mV), 1.36% on VSS (9.53 mV)
+power at TT                 106.0 mW
+cells, wire                 52,882 cells, 277,904 um, 0 router violations
+``make leakage`` at TT      standard cells 0.112 to 0.065 mW (F)
+==========================  ===============================================
+
+The worst hold path is the scan input left by the ECO at 6.2 ps at FF.
+
 What was not done
 -----------------
 
-No later stage of the mended RTL was built: recovery, the final database,
-the views, ``make signoff`` and the own checks on the final layout, among
-them ``make check_shift`` on the final netlist and on the written shift
-views. The shift views' selection of the SE pins by cell was checked on E's
-global placement only, with a scratch copy of flow/views.tcl that left out
-the SPEF.
-
-The shift SDC changed after build E (commit 1899183 bounds ``scan_en`` by
-``set_max_delay`` for the sign-off's limit of 1 ns on such bounds). The
-stages from global placement on hash all three SDC files, so a build of that
-commit redoes them although only the functional SDC steers the flow.
+The hold ECO's buffer step and its reroute did not run on F or G, since no
+path stayed below 4 ps after the swaps. Its router's stop on pins without an
+access point was not explained. ``fb_ready``'s arcs against a second routing
+of the same global route were not measured on the mended RTL.
