@@ -183,9 +183,11 @@ delay, added to an input delay and taken from an output delay. The clock
 arrives later at SS than at FF, so each mode has one file for each corner.
 Where a ``set_max_delay`` ends on an output (``scan_out`` in the functional
 mode), the output delay keeps its written value, as the block's own timing
-does. The files name only ports and clocks, in ps and fF, and you can read
-them in plain ``sta`` with the Liberty model and a netlist that instantiates
-``brp``.
+does. The functional views name only ports and clocks, in ps and fF, and you
+can read them in plain ``sta`` with the Liberty model and a netlist that
+instantiates ``brp``. The shift views also select the SE pins of the scan flops
+and the clock gates by cell (Scan), so they take effect only with the block's
+netlist.
 
 The Liberty models leave out the input drive, because ``write_timing_model``
 would count the driving cell into every arc. That command also times without
